@@ -1,0 +1,197 @@
+=============
+Design review
+=============
+
+The plan was worked through case by case before any design work, and each
+row below is a fault that a concrete case showed, with its fix and the run
+that covers it. Nothing has run yet, so no row has a result.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - A one-block loop with a one-cycle cache reads its line on the second
+       pass at the same edge at which the first pass's response writes it,
+       and gets the old word. Short loops, a first pass that misses for many
+       cycles and a first pass that branches over a block all issue stale
+       lines, and an error response stored in a line would be replayed
+       without its fault.
+     - high
+     - Requested and written flags for the 64 lines. A block is served from
+       the buffer only after it has been requested from the cache since the
+       loop setup, and its line is read in fetch order (further case 1).
+       Flags clear on a loop setup or a redirect out of the loop. An error
+       response never fills a line, and an unwritten line issues
+       FETCH_ERROR.
+     - Testbench run loops: loops of one to four blocks, counts 0, 1, 2 and
+       100, a first pass that misses for 20 cycles, a first pass that skips
+       a block, an error response inside a loop.
+     - not run yet
+   * - 2
+     - The cache drops ``ic_req_ready`` in cycle 5. With the ready
+       registered, the PC, history, return stack and loop count have already
+       moved on at edge 6 and the block is lost. Waiting for the registered
+       ready instead halves fetch to 0.5 packets a cycle.
+     - high
+     - ``ic_req_ready`` is used in its own cycle to hold the PC and all
+       state that advances with a request. It reaches the partition's
+       address pins at about 730 ps.
+     - Testbench run ready, with the ready dropped at random, also on
+       predicted-taken branches, calls, returns and loop ends. Placed timing
+       of the paths from ``ic_req_ready``.
+     - not run yet
+   * - 3
+     - The predictor's clock gate opens only for lookups. With the queue
+       full or the stall held, updates find no edge and are lost. During
+       BIST fetch is stopped, so the predictor's engine and macros get no
+       clock and power-up never completes.
+     - medium
+     - The gate is open for a lookup, a pending update, reset and BIST.
+     - Testbench run updates (updates while stalled with the queue full,
+       then the predictions that follow). Testbench run ring/BIST/errors.
+     - not run yet
+   * - 4
+     - Requests limited by free entries, with a registered credit and a
+       port register on the response, hold each entry for six cycles. Depth
+       5 then gives 0.83 bundles a cycle and depth 4 gives 0.67.
+     - high
+     - The response handshake is the flow control, with a registered
+       ``ic_rsp_ready`` and the response written into the queue in its own
+       cycle. Requests are capped at six in flight. A packet holds an entry
+       for three edges, and any depth from 4 to 6 sustains one bundle a
+       cycle.
+     - Testbench run stream (``bundles_per_cycle`` with 16-parcel bundles
+       that straddle packets, at the chosen depth and a four-edge cache),
+       repeated at depths 4 and 6. Testbench run workload.
+     - not run yet
+   * - 5
+     - ``iss_stall`` is high for the whole of ``rst_n``. The S, A and B
+       gates never open, so the reset never reaches those registers and
+       ``iss_valid`` stays unknown, or a bundle from before the reset issues
+       when the stall drops.
+     - high
+     - Every clock gate is open while its domain is in reset, and the
+       minimum reset length is counted in edges of its own clock.
+     - Testbench run resets, with the stall held through reset. Four-state
+       reset check.
+     - not run yet
+   * - 6
+     - Three requests are in flight when ``rst_n`` falls. After the reset a
+       redirect to 0x8000 is fetched, and the next response is the stale one
+       for 0x1020, issued with ``iss_pc`` 0x8000.
+     - high
+     - ``rst_n`` also clears the cache's fetch port, and ``ic_req_valid``
+       and ``ic_rsp_ready`` go low as soon as it falls. The specification
+       makes dropping requests in flight an obligation of the cache, and the
+       testbench's cache model obeys it.
+     - Testbench run resets: a reset in mid-traffic with requests in flight,
+       and a fetch in the first cycle after the reset.
+     - not run yet
+   * - 7
+     - At power-up the predictor's gate stays shut while clamped, PRED_RESET
+       also holds its BIST engine, and the clamped status reads done at the
+       first poll. PRED_ISO is then cleared over tables with power-up
+       contents, and an unknown BTB hit makes the next PC unknown.
+     - high
+     - Separate clamp enables for predictions (PRED_ISO) and BIST status
+       (PRED_STATUS_ISO). Power-up restores VDD_PRED, pulses PRED_RESET,
+       clears PRED_STATUS_ISO, runs and reads the BIST, and then clears
+       PRED_ISO. The gate is open in reset and BIST.
+     - Testbench run power, with the sequence in mid-traffic. Gate-level
+       simulation from random starts. Isolation simulation on the final
+       netlist.
+     - not run yet
+   * - 8
+     - A stale BTB entry cuts a block after parcel 9, inside a bundle that
+       spans parcels 6 to 11. The boundary tree finds no end bit, carries on
+       into the target's parcels, and issues one bundle with ops from both
+       streams.
+     - high
+     - A predicted cut is a forced bundle end. Without an end bit there, the
+       parcels up to the cut issue flagged BAD_CUT, and execute removes the
+       entry and redirects to the bundle's address.
+     - Testbench run badcut, which plants an entry with a wrong end through
+       the update port and checks that no bundle mixes two streams.
+     - not run yet
+   * - 9
+     - Gates next to the clock root are clocked about 250 ps before the
+       registers. A stall at 590 ps then leaves 1,176 − 590 − 35 − 45 − 250
+       = 256 ps before derate, where 350 ps had been allowed.
+     - high
+     - The gates sit within 20 um of the stall pin, the stall passes one
+       gate, every other term of the enable is registered, and pin to enable
+       stays within about 200 ps.
+     - Placed timing at SS of every path from ``iss_stall`` to a gate
+       enable, with the gates' clock latency beside the registers'.
+     - not run yet
+   * - 10
+     - With both VDD_PRED sites inside the partition and VDD and VSS
+       alternating elsewhere, the nearest VSS site is about 98 um from the
+       partition's far corner, and the top's VSS drop reaches about 3.2% at
+       1.25 times peak power.
+     - high
+     - The sites beside the partition are VSS. The assignment is tried with
+       the bump sites as sources on the first placed database, and the
+       partition is widened to hold VSS sites if the drop needs it.
+     - Early static IR on the first placed database with the bump sites as
+       sources, then the sign-off IR check at both levels.
+     - not run yet
+   * - 11
+     - Partition outputs due at 450 ps leave 415 ps after the partition's own
+       35 ps of uncertainty, against 240 ps of macro output and 220 ps of
+       derated logic, about −45 ps, while the input side had 325 ps spare.
+     - medium
+     - Outputs at the partition's pins by 520 ps and the lookup address by
+       800 ps.
+     - Placed timing of the partition against those budgets, and flat timing
+       of the redirect loop across both levels.
+     - not run yet
+
+A second reading of the plan raised three more cases. Each is resolved in
+the IFU interface.
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 3 34 35 18 10
+
+   * - No.
+     - Failing case
+     - Resolution
+     - Covered by
+     - Result
+   * - 1
+     - In a loop longer than the cache latency, a loop-buffer line can
+       overtake cache responses still in flight for earlier blocks and enter
+       the queue out of order. In a loop shorter than the latency a response
+       for the block is always outstanding, so the buffer is never used.
+     - Cache and buffer fetches are kept in one ordered list. A block
+       already requested since the loop setup is a buffer fetch, and its
+       line is read only when its fetch heads the list and a queue entry is
+       free.
+     - Testbench run loops
+     - not run yet
+   * - 2
+     - A redirect arrives while a request waits for ``ic_req_ready``.
+       Taking it at once would withdraw or change a request that the cache
+       may be about to accept.
+     - The redirect stays pending until the waiting request is accepted, and
+       that request's response is dropped. ``ic_req_addr`` is stable while
+       ``ic_req_valid`` waits.
+     - Testbench run ready
+     - not run yet
+   * - 3
+     - A bad cut falls in a bundle that crosses a block boundary. Execute
+       knows only the bundle's first address, in the earlier block, so it
+       cannot find the stale entry, which stays and cuts again on every
+       pass.
+     - ``iss_pred`` carries ``cut_block``, the block of the entry that made
+       the cut, and execute removes that entry.
+     - Testbench run badcut
+     - not run yet
