@@ -1,0 +1,60 @@
+# Violetear IFU build: make <stage> LEVEL=ifu|ifu_predictor
+
+LEVEL ?= ifu
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = $(CURDIR)/build/$(LEVEL)
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# to it. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(BUILD) \
+  NUM_CORES=8 \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
+
+.PHONY: synth floorplan place views view-files check image clean
+
+# The top reads the partition as a macro, so its views come first.
+ifeq ($(LEVEL),ifu)
+synth floorplan place: views
+views:
+	$(MAKE) views LEVEL=ifu_predictor
+else
+views: place
+	$(MAKE) view-files LEVEL=$(LEVEL)
+
+# One session a corner
+VIEW_STAGE = 3_place
+VIEWS = $(BUILD)/views/$(LEVEL)_fast.lib
+view-files: $(VIEWS)
+$(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
+	mkdir -p $(BUILD)/views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=slow \
+	  VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=fast \
+	  VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_fast
+endif
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+image:
+	mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_DIR=$(BUILD)/images \
+	  openroad -gui -no_splash $(CURDIR)/flow/scripts/image.tcl
+
+clean:
+	rm -rf $(BUILD)

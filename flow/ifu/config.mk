@@ -1,0 +1,35 @@
+# ifu, the top level on VDD, with ifu_predictor as a hardened block
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = ifu
+export DESIGN_NICKNAME = ifu
+# The partition comes in as its Liberty view, so its RTL stays out.
+PARTITION_FILES = %/ifu_predictor.sv %/ifu_sram_128x64.sv
+export VERILOG_FILES = $(filter-out $(PARTITION_FILES), $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ifu.sdc
+export IFU_SDC = $(SDC_FILE)
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# the partition's views
+export BLOCK_VIEWS = $(PROJECT_DIR)/build/ifu_predictor/views
+export BLOCK_LEFS = $(BLOCK_VIEWS)/ifu_predictor.lef
+export BLOCK_SLOW_LIBS = $(BLOCK_VIEWS)/ifu_predictor_slow.lib
+export BLOCK_FAST_LIBS = $(BLOCK_VIEWS)/ifu_predictor_fast.lib
+
+# floorplan
+# 1.3:1, long edges north and south, at 47% of the synthesized cell and
+# macro area
+export DIE_AREA = 0 0 155.844 119.88
+export CORE_AREA = 1.08 1.08 154.764 118.8
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn_joins.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
+
+# scan chains by clock
+export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5

@@ -1,0 +1,57 @@
+# VDD and VSS grid to M9, with VDD_PRED on M9 over the partition
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PRED -inst_pattern {^u_predictor$} -pin_pattern {^VDD_PRED$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PRED
+
+# standard cells
+# Every strap names its nets, or VDD_PRED would take every third one. The M9
+# straps line up with the partition's, so that its VSS straps can be joined
+# to them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifu_predictor"} {
+    set partition_left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  }
+}
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set top_offset [expr {$partition_left - $core_left + 2.0}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
+  -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 \
+  -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0 \
+  -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset $top_offset \
+  -nets {VDD VSS}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default V6 and V8 arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partition, whose VDD_PRED and VSS pins are its M8 straps
+# pdngen keeps the core grid off the partition, so its VSS straps are joined
+# to the top's after pdngen, and its VDD_PRED straps become the top's pins.
+define_pdn_grid -name partition -macro -cells ifu_predictor -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0 \
+  -nets {VDD_PRED VSS}
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
+
+# loop-buffer macros, pins on M4 under the M5 straps
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid register_files -layers {M4 M5}

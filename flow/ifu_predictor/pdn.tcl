@@ -1,0 +1,31 @@
+# VDD_PRED and VSS grid, rails to M8
+
+# The M8 straps are the partition's supply pins. The top crosses them with its
+# own M9 straps.
+add_global_connection -net VDD_PRED -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD_PRED -ground VSS
+
+# standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default V6 arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+
+# register files, pins on M4 under the M5 straps
+define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,0 +1,133 @@
+# Scan chain stitching by location, after global placement
+
+# IFU_SCAN_CHAINS maps each clock port to its chains, for example
+# "clk:0,1,2,3,4 ring_clk:5". The flops of a clock are cut into as many
+# vertical bands as it has chains and stitched south to north in each band,
+# from scan_in[n] to scan_out[n]. SDFH has only QN, so every stage inverts.
+set block [ord::get_db_block]
+
+# The clock port behind a register, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# scan flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+
+# Instances sorted by one coordinate of their location
+proc sort_by {axis insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [$inst getLocation] $axis] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# The RTL ties the unstitched scan outputs low, possibly through a port
+# buffer. The chain's last QN takes over that net's driver pin.
+proc scan_out_pin {block chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      return [list bterm $net]
+    }
+    set input [$inst findITerm A]
+    if {$input ne "NULL"} {
+      foreach source [[$input getNet] getITerms] {
+        if {[$source isOutputSignal] && [string match TIELO* [[[$source getInst] getMaster] getName]]} {
+          return [list iterm $input]
+        }
+      }
+    }
+  }
+  error "scan_stitch.tcl: scan_out\[$chain\] is not tied low"
+}
+
+set stitched 0
+foreach entry $::env(IFU_SCAN_CHAINS) {
+  lassign [split $entry :] clock chains
+  set chains [split $chains ,]
+  if {![dict exists $flops $clock]} {
+    error "scan_stitch.tcl: no scan flops on $clock"
+  }
+  set members [sort_by 0 [dict get $flops $clock]]
+  set per_chain [expr {int(ceil([llength $members] / double([llength $chains])))}]
+
+  foreach chain $chains {
+    set band [lrange $members 0 [expr {$per_chain - 1}]]
+    set members [lrange $members $per_chain end]
+    set band [sort_by 1 $band]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $band {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+
+    lassign [scan_out_pin $block $chain] kind object
+    if {$kind eq "bterm"} {
+      [$block findBTerm "scan_out\[$chain\]"] disconnect
+      [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    } else {
+      $object connect $previous
+    }
+    puts "Scan chain $chain on $clock: [llength $band] flops"
+    incr stitched [llength $band]
+  }
+}
+
+# ties left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+set unstitched [expr {[llength [concat {*}[dict values $flops]]] - $stitched}]
+if {$unstitched != 0} {
+  error "scan_stitch.tcl: $unstitched scan flops on no chain, clocks [dict keys $flops]"
+}

@@ -1,0 +1,27 @@
+include = "signoff/ifu_predictor.limits.toml"
+design = "designs/ifu_predictor.json"
+patience = 3
+
+[files]
+synth = "build/ifu_predictor/results/asap7/ifu_predictor/base/1_2_yosys.v"
+odb = "build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.odb"
+gds = "build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds"
+
+# main mode first
+[[mode]]
+name = "func_pred_on"
+sdc = ["constraints/ifu_predictor.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ifu_predictor.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
