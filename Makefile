@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
 
-.PHONY: synth floorplan place views view-files check image clean
+.PHONY: synth floorplan place views view-files check image clean ci
 
 # The top reads the partition as a macro, so its views come first.
 ifeq ($(LEVEL),ifu)
@@ -29,14 +29,14 @@ views: place
 
 # One session a corner
 VIEW_STAGE = 3_place
-VIEWS = $(BUILD)/views/$(LEVEL)_fast.lib
+VIEWS = $(BUILD)/views/$(LEVEL)_typical.lib
 view-files: $(VIEWS)
 $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
 	mkdir -p $(BUILD)/views
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=slow \
-	  VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=fast \
-	  VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_fast
+	for corner in slow fast typical; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	    VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 endif
 
 synth:
@@ -58,3 +58,7 @@ image:
 
 clean:
 	rm -rf $(BUILD)
+
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh

@@ -63,16 +63,19 @@ set_timing_derate -late 1.10 -cell_check $register_files
 
 # test controls
 if {$mode in {func_pred_on func_pred_off}} {
+  # Scan and test mode are held off in function.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "scan_shift"} {
+  # The tester holds scan_en and test_mode high through shift.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
 # predictor off
-# With VDD_PRED removed both clamp enables are set. The synchronized PRED_ISO
-# and PRED_STATUS_ISO flops have only an inverted output, so 0 there is 1.
 if {$mode eq "func_pred_off"} {
   set clamp_enables [get_cells {u_ring.u_control_sync.q[0]* u_ring.u_control_sync.q[1]*}]
+  # With VDD_PRED removed both clamp enables are set. The synchronized
+  # PRED_ISO and PRED_STATUS_ISO flops have only an inverted output, so 0
+  # there is 1.
   set_case_analysis 0 [get_pins -of_objects $clamp_enables -filter "direction == output"]
 }
 
@@ -126,6 +129,8 @@ set_input_delay {*}$on_ring_clk -max 4000 [get_ports {scan_in[5]}]
 set_input_delay {*}$on_ring_clk -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$on_ring_clk -max 4000 [get_ports {scan_out[5]}]
 set_output_delay {*}$on_ring_clk -min 0 [get_ports {scan_out[5]}]
+
+# Outside function the test controls are free and timed like the scan ports.
 if {$mode ni {func_pred_on func_pred_off}} {
   set_input_delay {*}$on_clk -max $test_budget [get_ports {scan_en test_mode}]
   set_input_delay {*}$on_clk -min 0 [get_ports {scan_en test_mode}]

@@ -35,8 +35,10 @@ set_timing_derate -late 1.10 -cell_check $register_files
 
 # test controls
 if {$mode eq "func_pred_on"} {
+  # Scan and test mode are held off in function.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "scan_shift"} {
+  # The tester holds scan_en and test_mode high through shift.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
@@ -68,13 +70,15 @@ set_output_delay {*}$outside -max [expr {1176 - 520}] $results
 set_output_delay {*}$outside -min 0 $results
 
 # scan ports
-# They get 40% of the period in every mode, which is the east edge's 4 ns
-# in shift.
+# They get 40% of the period in every mode, which is the top's east edge's
+# 4 ns in shift.
 set test_budget [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Outside function the test controls are free and timed like the scan ports.
 if {$mode ne "func_pred_on"} {
   set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

@@ -8,9 +8,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "reset", "active": "high", "sync": true},
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "ifu_tb",
     "files": [
@@ -25,22 +33,39 @@
       "rtl/ifu_aligner.sv",
       "rtl/ifu_slot_router.sv",
       "rtl/ifu_loop_buffer.sv",
+      "rtl/ifu_next_pc.sv",
       "rtl/ifu_fetch.sv",
       "rtl/ifu_ring.sv",
       "rtl/ifu.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/ifu_model.sv",
+      "tb/ifu_programs.sv",
       "tb/ifu_tb.sv"
     ],
     "instance": "dut.u_predictor",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ifu_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ifu_predictor/config.mk", "sdc": ["constraints/ifu_predictor.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ifu_predictor/config.mk",
+    "sdc": [
+      "constraints/ifu_predictor.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

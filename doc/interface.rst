@@ -47,7 +47,8 @@ and every clock gate is held open while its domain's reset is asserted.
        ``rst_n`` falls. The whole ``clk`` domain is cleared: fetch is idle,
        the queue and the pipeline are empty, the loop registers and written
        flags are cleared, the global history and return-stack pointer are
-       zero and a running BIST is abandoned (its status reads not done). The
+       zero, the return stack's entries are zero and a running BIST is
+       abandoned (its status reads not done). The
        ring registers keep their values, and the synchronizers, which have no
        reset, keep following them. The SRAM contents are kept.
    * - ``ring_rst_n``
@@ -460,9 +461,9 @@ this order:
    parcel,
 4. the next block, from parcel 0.
 
-While ``ic_req_ready`` is low the PC, the global history, the return stack, the
-loop count and the lookup hold, and a request that is offered is never
-withdrawn or changed.
+While ``ic_req_ready`` is low the PC, the global history, the return stack and
+the loop count hold, the tables are read again for the same block, and a
+request that is offered is never withdrawn or changed.
 
 A redirect is taken at the edge after ``ex_redirect_valid`` is sampled (the
 flush edge). At the flush edge the queue and the B, A and S stages are
@@ -470,7 +471,8 @@ emptied, so every bundle on the issue outputs from then on is on the new path.
 Responses to requests accepted before the flush edge are accepted and dropped.
 If a request is waiting for ``ic_req_ready`` at the flush edge, the redirect
 stays pending until that request is accepted, and the request's response is
-dropped too.
+dropped too. A request accepted at the flush edge, or waiting then, belongs to
+the old path and changes neither the history nor the return stack.
 
 Prediction
 ----------
@@ -485,15 +487,21 @@ address goes to the tables. A hit predicts taken for a jump, call or return,
 and for a conditional branch when the counter is 2 or 3. The target of a return
 is the top of the return stack.
 
-When a request whose lookup hit is accepted, a conditional branch shifts its
+A BTB entry whose end parcel lies before the start parcel does not hit and has
+no effect. In a block that makes a loop-back, the BTB entry is not used and has
+no effect either. When a request whose lookup hit is accepted, a conditional
+branch shifts its
 predicted direction into the global history (13 bits, newest in bit 0), a
 predicted-taken call pushes the address of the parcel after the end parcel, and
 a predicted-taken return pops. The return stack has 16 entries and wraps. A
 redirect restores the history and the stack pointer from ``ex_redirect_*``.
 
 Updates write the tables at the edge after the port register samples them. A
-lookup of the same row in that cycle reads the old word, and the order of an
-update and a lookup is otherwise free. Counters and entries are written through
+lookup of the same row at that edge reads the old word, and the order of an
+update and a lookup is otherwise free. Because the first lookup after a
+redirect is read at the flush edge, an update sent in the same cycle as the
+redirect is not yet seen by it. Execute must send an update at least one cycle
+ahead of a redirect that relies on it, such as the removal after a bad cut. Counters and entries are written through
 the SRAMs' bit masks, so an update needs no read.
 
 With PRED_ISO set the clamps give no hit, so fetch predicts not-taken, and the
@@ -525,7 +533,9 @@ buffer fetches are kept in one ordered list, so blocks enter the queue in fetch
 order whatever their source. A buffer fetch reads its line only when it heads
 the list and a queue entry is free, and an unwritten line (after an error
 response) gives a FETCH_ERROR entry. A buffer fetch does not use the cache. A
-redirect to an address outside the loop clears the written flags.
+redirect to a block outside the loop's blocks clears the written flags. A
+response dropped by a flush still writes its line when its block is a loop
+block, because its data is the block's own.
 
 Flow control
 ------------
@@ -546,7 +556,8 @@ Ring node
 =========
 
 The ring node takes one access per ``ring_clk`` cycle and answers each with
-``ring_out_valid`` for one cycle at the next edge. Registers are 32 bits wide.
+``ring_out_valid`` for one cycle, in the cycle that follows the edge which
+sampled the access. Registers are 32 bits wide.
 A write to a read-only register or to an unused address changes nothing and
 returns the register's value (zero for an unused address).
 
@@ -583,7 +594,9 @@ CTRL bits and BIST start bits reach the ``clk`` domain through two-stage
 synchronizers, and BIST status comes back the same way, so a change is seen
 within three edges of the other clock. Done and fail bits are stable while
 busy is low. PRED_STATUS_ISO clamps bits 5:3 and 14:11 to zero. PRED_RESET
-holds the predictor in reset while set.
+holds the predictor in reset while set. While PRED_STATUS_ISO is set the
+predictor's BIST status is hidden, so a predictor BIST started then does not
+stop fetch (the predictor gives no hit while it runs).
 
 BIST
 ----

@@ -17,6 +17,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(BLOCK_LEFS)
 export GDS_ALLOW_EMPTY = fake.*
@@ -31,3 +32,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl

@@ -2,7 +2,7 @@
 module ifu
   import ifu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 5
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

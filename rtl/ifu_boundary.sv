@@ -1,12 +1,10 @@
 // B stage. We find the bundle that starts at the head pointer in the 32-parcel
 // window of the two head queue entries and register it, with the window, for
-// the aligner. For every window parcel the tree works out where the walk from
-// that parcel stands after one, two and four ops, and from that the parcel
-// after the bundle for each of the 16 possible starts, with the stops and the
-// 8-op limit folded in; the head pointer then only selects one of 16 ready
-// results. The op starts and faults come from a walk of the chosen start,
-// which is off the pointer loop, and a bundle cut by the 16-parcel limit takes
-// a second cycle, because that limit depends on the start.
+// the aligner. Jump tables give, for each of the 16 possible starts, the parcel
+// after its bundle from queue state alone, so the head pointer only selects a
+// ready result; the op starts and faults come from a walk of the chosen start
+// that stays off the pointer loop. A bundle cut by the 16-parcel limit takes a
+// second cycle, because that limit depends on the start.
 module ifu_boundary
   import ifu_pkg::*;
 (
@@ -40,45 +38,37 @@ module ifu_boundary
   output logic [31:0][15:0]  window_q
 );
 
-  // Op at every window parcel, from the queue views: its length as a one-hot
-  // in go when the bundle goes on after it or in done when it ends there.
-  // The queue shows an absent next entry as a cut at its first parcel.
-  logic [31:0][3:1] span;
-  logic [31:0]      at_cut;
+  // Jump tables over one, two and four ops, as one-hot offsets from the
+  // parcel: go[o] means the walk goes on with an op at parcel+o, done[o] that
+  // the bundle ended and parcel+o is the parcel after it, cut that it ended at
+  // the cut. Parcels past the window end every walk at once.
+  logic [3:1]  go_1 [35];
+  logic [3:1]  done_1 [35];
+  logic [34:0] cut_1;
+  logic [3:1]  span [32];
 
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      span[q] = (q < 16) ? head_go[q % 16] | head_done[q % 16] : next_go[q % 16] | next_done[q % 16];
+  for (genvar q = 0; q < 35; q++) begin : g_one
+    if (q < 16) begin : g_head
+      assign go_1[q] = head_go[q];
+      assign done_1[q] = head_done[q];
+      assign cut_1[q] = head_at_cut[q];
+    end else if (q < 32) begin : g_next
+      assign go_1[q] = next_go[q - 16];
+      assign done_1[q] = next_done[q - 16];
+      assign cut_1[q] = next_at_cut[q - 16];
+    end else begin : g_past
+      assign go_1[q] = 3'b000;
+      assign done_1[q] = 3'b001;
+      assign cut_1[q] = 1'b0;
     end
-    at_cut = {next_at_cut, head_at_cut};
-  end
-
-  // Walk tables, as one-hot offsets from the parcel: go[o] means the walk goes
-  // on with an op at parcel+o, done[o] that the bundle ended and parcel+o is the
-  // parcel after it, cut that it ended at the cut. Parcels past the window end
-  // every walk at once.
-  logic [34:0][3:1]  go_1;
-  logic [34:0][3:1]  done_1;
-  logic [34:0]       cut_1;
-  logic [33:0][6:1]  go_2;
-  logic [33:0][6:1]  done_2;
-  logic [33:0]       cut_2;
-  logic [27:0][12:1] go_4;
-  logic [27:0][12:1] done_4;
-  logic [27:0]       cut_4;
-
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      go_1[q] = (q < 16) ? head_go[q % 16] : next_go[q % 16];
-      done_1[q] = (q < 16) ? head_done[q % 16] : next_done[q % 16];
-      cut_1[q] = at_cut[q];
-    end
-    for (int q = 32; q < 35; q++) begin
-      go_1[q] = 3'b000;
-      done_1[q] = 3'b001;
-      cut_1[q] = 1'b0;
+    if (q < 32) begin : g_span
+      assign span[q] = go_1[q] | done_1[q];
     end
   end
+
+  logic [6:1]  go_2 [34];
+  logic [6:1]  done_2 [34];
+  logic [33:0] cut_2;
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
@@ -100,6 +90,10 @@ module ifu_boundary
     end
   end
 
+  logic [12:1] go_4 [28];
+  logic [12:1] done_4 [28];
+  logic [27:0] cut_4;
+
   always_comb begin
     for (int q = 0; q < 28; q++) begin
       go_4[q] = '0;
@@ -115,50 +109,39 @@ module ifu_boundary
     end
   end
 
-  // Whether the four-op walk from a parcel ends at an offset of t or more,
-  // for the tests of the bundle end against a limit below
-  logic [27:4][12:2] tail_4;
+  // four-op walk ends at an offset of t or more, t = 0 to 17
+  logic [17:0] beyond_4 [28];
 
   always_comb begin
-    for (int p = 4; p < 28; p++) begin
-      for (int t = 2; t <= 12; t++) begin
-        tail_4[p][t] = 1'b0;
-        for (int m = t; m <= 12; m++) begin
-          tail_4[p][t] = tail_4[p][t] | go_4[p][m] | done_4[p][m];
-        end
+    for (int p = 0; p < 28; p++) begin
+      beyond_4[p] = '0;
+      for (int t = 12; t >= 1; t--) begin
+        beyond_4[p][t] = beyond_4[p][t + 1] | go_4[p][t] | done_4[p][t];
       end
+      beyond_4[p][0] = beyond_4[p][1];
     end
   end
 
-  // Bundle end from start s at an offset of at least t
-  function automatic logic end_beyond(int s, int t, logic [27:0][12:1] go, logic [27:0][12:1] done,
-                                      logic [27:4][12:2] tail);
-    logic result;
-    result = 1'b0;
-    for (int o = (t < 1) ? 1 : t; o <= 12; o++) begin
-      result = result | done[s][o];
-    end
-    for (int j = 4; j <= 12; j++) begin
-      if (t - j <= 1) begin
-        result = result | go[s][j];
-      end else if (t - j <= 12) begin
-        result = result | (go[s][j] & tail[s + j][t - j]);
-      end
-    end
-    return result;
-  endfunction
-
-  // Parcel after the bundle from every start, within eight ops: after eight
-  // ops the walk ends wherever it stands. Offsets past 16 break the 16-parcel
-  // limit and only set too_long.
-  logic [15:0][16:1] after;
-  logic [15:0]       too_long;
-  logic [15:0]       start_at_cut;
+  // Parcel after the bundle from every start. After eight ops the walk ends
+  // wherever it stands. Offsets past 16 break the 16-parcel limit and only
+  // set too_long.
+  logic [16:1] after [16];
+  logic [15:0] too_long;
+  logic [15:0] start_leaves;
+  logic [15:0] start_reaches;
+  logic [15:0] start_at_cut;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       after[s] = {4'd0, done_4[s]};
       start_at_cut[s] = cut_4[s];
+      too_long[s] = 1'b0;
+      start_leaves[s] = 1'b0;
+      start_reaches[s] = 1'b0;
+      for (int o = 1; o <= 12; o++) begin
+        if (s + o >= 16) start_leaves[s] = start_leaves[s] | done_4[s][o];
+        if (s + o >= 17) start_reaches[s] = start_reaches[s] | done_4[s][o];
+      end
       for (int j = 4; j <= 12; j++) begin
         start_at_cut[s] = start_at_cut[s] | (go_4[s][j] & cut_4[s + j]);
         for (int m = 1; m <= 12; m++) begin
@@ -166,45 +149,39 @@ module ifu_boundary
             after[s][j + m] = after[s][j + m] | (go_4[s][j] & (go_4[s + j][m] | done_4[s + j][m]));
           end
         end
+        too_long[s] = too_long[s] | (go_4[s][j] & beyond_4[s + j][17 - j]);
+        start_leaves[s] = start_leaves[s] | (go_4[s][j] & beyond_4[s + j][(16 - s - j < 0) ? 0 : 16 - s - j]);
+        start_reaches[s] = start_reaches[s] | (go_4[s][j] & beyond_4[s + j][(17 - s - j < 0) ? 0 : 17 - s - j]);
       end
-      too_long[s] = end_beyond(s, 17, go_4, done_4, tail_4);
     end
   end
 
-  // Pointer update and pops for every start, so that only a select by the
-  // head pointer follows the tables
-  logic [15:0][15:0] start_pointer;
-  logic [15:0]       start_leaves;
-  logic [15:0]       start_reaches;
-  logic [15:0]       start_restart;
-  logic [15:0]       start_fire;
-  logic [15:0]       start_pop_head;
-  logic [15:0]       start_pop_next;
-  logic [15:0]       start_oversize;
+  // pointer update and pops for every start
+  logic [15:0] start_pointer [16];
+  logic [15:0] start_restart;
+  logic [15:0] start_fire;
+  logic [15:0] start_pop_head;
+  logic [15:0] start_pop_next;
+  logic [15:0] start_oversize;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic leaves;
-      logic reaches;
-      leaves = end_beyond(s, 16 - s, go_4, done_4, tail_4);
-      reaches = end_beyond(s, 17 - s, go_4, done_4, tail_4);
-      start_leaves[s] = leaves;
-      start_reaches[s] = reaches;
       for (int i = 0; i < 16; i++) begin
         start_pointer[s][i] = after[s][((i - s + 15) % 16) + 1];
       end
-      start_restart[s] = head_meta.error || (reaches && next_meta.error) || start_at_cut[s];
-      start_fire[s] = head_valid && (head_meta.error || (!too_long[s] && !(reaches && !next_valid)));
-      start_pop_head[s] = start_fire[s] && (head_meta.error || leaves || start_at_cut[s]);
-      start_pop_next[s] = start_fire[s] && !head_meta.error && reaches && (next_meta.error || start_at_cut[s]);
+      start_restart[s] = head_meta.error || (start_reaches[s] && next_meta.error) || start_at_cut[s];
+      start_fire[s] = head_valid && (head_meta.error || (!too_long[s] && !(start_reaches[s] && !next_valid)));
+      start_pop_head[s] = start_fire[s] && (head_meta.error || start_leaves[s] || start_at_cut[s]);
+      start_pop_next[s] = start_fire[s] && !head_meta.error && start_reaches[s]
+                       && (next_meta.error || start_at_cut[s]);
       start_oversize[s] = head_valid && !head_meta.error && too_long[s];
     end
   end
 
-  // The pointer is kept as the last bundle's end, whether the last bundle
-  // did fire and whether the next one restarts at an entry's first parcel,
-  // and put together at the start of the cycle. That keeps the hold and the
-  // restart off the end of the loop.
+  // The pointer is kept in pieces (the last bundle's end, whether it fired,
+  // whether the next bundle restarts at an entry's first parcel, the old
+  // pointer) and put together at the start of the cycle. That keeps the hold
+  // and the restart off the end of the loop.
   logic [15:0] end_q;
   logic        fired_q;
   logic        restart_q;
@@ -213,7 +190,7 @@ module ifu_boundary
 
   assign pointer = fired_q ? (restart_q ? 16'd1 : end_q) : held_q;
 
-  // Effective start: the pointer, or the entry's first valid parcel if later
+  // start: the pointer, or the entry's first valid parcel if later
   logic [15:0] pointer_below;
   logic [15:0] start_select;
   logic [3:0]  start;
@@ -221,8 +198,8 @@ module ifu_boundary
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       pointer_below[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        pointer_below[i] = pointer_below[i] | pointer[j];
+      for (int j = 0; j < 16; j++) begin
+        if (j < i) pointer_below[i] = pointer_below[i] | pointer[j];
       end
     end
     for (int i = 0; i < 16; i++) begin
@@ -235,9 +212,9 @@ module ifu_boundary
     end
   end
 
-  // Walk of the chosen start, for the op starts and faults. The op positions
-  // come from the jump tables, which know nothing of the 16-parcel limit, so
-  // an op that ends past start+15 is left out afterwards, with all after it.
+  // Walk of the chosen start, for the op starts and faults. The jump tables
+  // know nothing of the 16-parcel limit, so an op that ends past start+15 is
+  // left out afterwards, with all after it.
   logic [34:0] within_limit;
   logic [31:0] over_limit;
 
@@ -267,22 +244,18 @@ module ifu_boundary
       length = (q < 16) ? head_data[16 * q +: 2] : next_data[16 * (q - 16) +: 2];
       eob = (q < 16) ? head_data[16 * q + 2] : next_data[16 * (q - 16) + 2];
       illegal[q] = length == 2'd3 && (q < 16 || (next_valid && !next_meta.error));
-      bad_cut[q] = at_cut[q] && !(eob && ((length == 2'd0 && span[q][1]) || (length == 2'd1 && span[q][2])
-                                         || (length == 2'd2 && span[q][3])));
+      bad_cut[q] = cut_1[q] && !(eob && ((length == 2'd0 && span[q][1]) || (length == 2'd1 && span[q][2])
+                                        || (length == 2'd2 && span[q][3])));
     end
   end
 
-  logic [8:0][31:0] op_at;
-  logic [7:0][31:0] op_in;
-  logic [31:0]      walk_after;
-  logic [7:0]       op_taken;
-  logic             walk_illegal;
-  logic             walk_bad_cut;
-  logic             walk_oversize;
+  // op positions, 1, 2 and 4 from the start, then short steps
+  logic [31:0] op_at [9];
 
-  // op positions: 1, 2 and 4 from the start, then short steps
   always_comb begin
-    op_at = '0;
+    for (int k = 0; k < 9; k++) begin
+      op_at[k] = '0;
+    end
     op_at[0][15:0] = start_select;
     for (int n = 1; n < 32; n++) begin
       for (int q = 0; q < 16; q++) begin
@@ -320,6 +293,13 @@ module ifu_boundary
 
   // Ops within the limit, and the parcel after the bundle. Only the first op
   // left out can start at or before start+16, because it ends past start+15.
+  logic [31:0] op_in [8];
+  logic [31:0] walk_after;
+  logic [7:0]  op_taken;
+  logic        walk_illegal;
+  logic        walk_bad_cut;
+  logic        walk_oversize;
+
   always_comb begin
     walk_after = '0;
     walk_illegal = 1'b0;
@@ -347,26 +327,25 @@ module ifu_boundary
   end
 
   // op fields
-  logic [7:0][4:0] op_start;
-  logic [7:0][1:0] op_length;
-  logic [3:0]      op_count;
+  logic [39:0] op_start;
+  logic [15:0] op_length;
+  logic [3:0]  op_count;
 
   always_comb begin
+    op_start = '0;
+    op_length = '0;
     op_count = '0;
     for (int k = 0; k < 8; k++) begin
-      op_start[k] = '0;
-      op_length[k] = '0;
       for (int q = 0; q < 32; q++) begin
-        op_start[k] = op_start[k] | ({5{op_at[k][q]}} & 5'(q));
-        op_length[k][0] = op_length[k][0] | (op_at[k][q] & span[q][2]);
-        op_length[k][1] = op_length[k][1] | (op_at[k][q] & span[q][3]);
+        op_start[5 * k +: 5] = op_start[5 * k +: 5] | ({5{op_at[k][q]}} & 5'(q));
+        op_length[2 * k] = op_length[2 * k] | (op_at[k][q] & span[q][2]);
+        op_length[2 * k + 1] = op_length[2 * k + 1] | (op_at[k][q] & span[q][3]);
       end
       op_count = op_count + 4'(op_taken[k]);
     end
   end
 
-  // End under the 16-parcel limit, kept for the second cycle
-  logic [31:0] walk_next;
+  // end under the 16-parcel limit, kept for the second cycle
   logic        walk_leaves;
   logic        walk_reaches;
   logic [15:0] short_end_q;
@@ -374,15 +353,13 @@ module ifu_boundary
   logic        short_reaches_q;
   logic        oversize_q;
 
-  always_comb begin
-    walk_next = walk_after;
-    walk_leaves = |walk_next[31:16];
-    walk_reaches = |walk_next[31:17];
-  end
+  assign walk_leaves = |walk_after[31:16];
+  assign walk_reaches = |walk_after[31:17];
 
-  // The second cycle of a bundle cut by the 16-parcel limit uses the walk's
-  // end, registered, in place of the tables.
+  // Select by the start. The second cycle of a bundle cut by the 16-parcel
+  // limit takes the walk's end, registered, in place of the tables.
   logic [16:0] choice;
+  logic        short_fire;
   logic [15:0] end_next;
   logic        restart_next;
   logic        oversize_next;
@@ -391,10 +368,9 @@ module ifu_boundary
   logic        pop_next;
 
   assign choice = oversize_q ? 17'h10000 : {1'b0, start_select};
+  assign short_fire = !(short_reaches_q && !next_valid);
 
   always_comb begin
-    logic short_fire;
-    short_fire = !(short_reaches_q && !next_valid);
     end_next = {16{choice[16]}} & short_end_q;
     restart_next = choice[16] && short_reaches_q && next_meta.error;
     oversize_next = choice[16] && !short_fire;
@@ -416,8 +392,7 @@ module ifu_boundary
   assign next_pop = pop_next && !stall;
 
   // Bundle end for the bundle fields, from a select of its own so that the
-  // loop signals drive only the pointer and the pops. In the second cycle of
-  // a bundle cut by the 16-parcel limit it is the walk's, registered.
+  // loop signals above drive only the pointer and the pops.
   logic [15:0] end_pointer;
   logic        end_leaves;
   logic        end_reaches;
@@ -438,7 +413,9 @@ module ifu_boundary
 
   // entry that holds the last parcel, or the failed entry
   logic        fetch_error;
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_meta_t last_meta;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        last_cut;
   logic [3:0]  end_parcel;
   logic [3:0]  last_parcel;
@@ -459,7 +436,7 @@ module ifu_boundary
     end
   end
 
-  // block after the bundle, with the increments ahead of the late selects
+  // block after the bundle, incremented ahead of the late selects
   assign head_block_after = head_meta.block + 27'd1;
   assign next_block_after = next_meta.block + 27'd1;
 
@@ -508,7 +485,7 @@ module ifu_boundary
   always_ff @(posedge clk_stage) begin
     bundle_q <= bundle;
     window_q <= {next_data, head_data};
-    short_end_q <= walk_next[15:0] | walk_next[31:16];
+    short_end_q <= walk_after[15:0] | walk_after[31:16];
     short_leaves_q <= walk_leaves;
     short_reaches_q <= walk_reaches;
     end_q <= end_next;

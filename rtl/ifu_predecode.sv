@@ -8,12 +8,10 @@ module ifu_predecode
   output parcel_tag_t [15:0] tags
 );
 
-  always_comb begin
-    for (int p = 0; p < PARCELS; p++) begin
-      tags[p].length = data[16 * p +: 2];
-      tags[p].eob = data[16 * p + 2];
-      tags[p].slot = data[16 * p + 3 +: 3];
-    end
+  for (genvar p = 0; p < PARCELS; p++) begin : g_parcel
+    assign tags[p].length = data[16 * p +: 2];
+    assign tags[p].eob = data[16 * p + 2];
+    assign tags[p].slot = data[16 * p + 3 +: 3];
   end
 
 endmodule

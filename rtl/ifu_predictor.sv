@@ -265,7 +265,7 @@ module ifu_predictor (
     assign way_target[w] = way_return[w] ? stack_top : btb_data[w][42:12];
   end
 
-  // way 0 wins
+  // way 0 wins among the entries that apply
   assign way_select[0] = way_hit[0];
   assign way_select[1] = way_hit[1] && !way_hit[0];
 

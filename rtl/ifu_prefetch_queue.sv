@@ -82,22 +82,22 @@ module ifu_prefetch_queue
   // Walk view of an entry: at every parcel, the length of an op starting there
   // as a one-hot, cut short at the cut, in go when the bundle goes on after it
   // and in done when it ends the bundle, and whether the op reaches the cut.
-  // A failed entry reads as one-parcel ops.
+  // A failed entry reads as one-parcel ops. Parcel p holds bits 3p+2:3p.
   typedef struct packed {
-    logic             valid;
-    logic [15:0][3:1] go;
-    logic [15:0][3:1] done;
-    logic [15:0]      at_cut;
-    logic [1:0][1:0]  edge_length;
-    logic [1:0]       edge_eob;
-    logic [3:0]       start;
-    logic             cut;
-    logic [3:0]       cut_end;
-    logic             error;
+    logic        valid;
+    logic [47:0] go;
+    logic [47:0] done;
+    logic [15:0] at_cut;
+    logic [3:0]  edge_length;
+    logic [1:0]  edge_eob;
+    logic [3:0]  start;
+    logic        cut;
+    logic [3:0]  cut_end;
+    logic        error;
   } view_t;
 
-  // Op at one parcel. cut_here to cut_two_on mark the cut at this parcel and
-  // the two after it.
+  // Op at one parcel, as {go, done, at_cut}. cut_here to cut_two_on mark the
+  // cut at this parcel and the two after it.
   function automatic logic [6:0] parcel_step(logic [1:0] length, logic eob, logic cut_here,
                                             logic cut_one_on, logic cut_two_on);
     logic [3:1] span;
@@ -115,23 +115,38 @@ module ifu_prefetch_queue
     return {span, 3'b000, 1'b0};
   endfunction
 
-  // View of one entry on its own, with no cut from the entry behind it
-  function automatic view_t entry_view(parcel_tag_t [15:0] tags, stored_meta_t meta);
+  // View of one entry on its own, with no cut from the entry behind it. The
+  // error bit of a response is late, so it only picks between two views.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic view_t entry_view(logic [95:0] tags, stored_meta_t meta);
+  /* verilator lint_on UNUSEDSIGNAL */
     view_t       result;
+    logic [47:0] go;
+    logic [47:0] done;
+    logic [15:0] at_cut;
+    logic [47:0] failed_go;
+    logic [47:0] failed_done;
+    logic [15:0] failed_at_cut;
     logic [17:0] cut_at;
-    logic [1:0]  length;
+    logic [6:0]  step;
     cut_at = '0;
-    cut_at[meta.cut_end] = meta.cut;
+    cut_at[{1'b0, meta.cut_end}] = meta.cut;
     for (int p = 0; p < 16; p++) begin
-      length = meta.error ? 2'd0 : tags[p].length;
-      {result.go[p], result.done[p], result.at_cut[p]} =
-        parcel_step(length, tags[p].eob, cut_at[p], cut_at[p + 1], cut_at[p + 2]);
+      step = parcel_step(tags[6 * p + 4 +: 2], tags[6 * p + 3], cut_at[p], cut_at[p + 1], cut_at[p + 2]);
+      go[3 * p +: 3] = step[6:4];
+      done[3 * p +: 3] = step[3:1];
+      at_cut[p] = step[0];
+      step = parcel_step(2'd0, tags[6 * p + 3], cut_at[p], cut_at[p + 1], cut_at[p + 2]);
+      failed_go[3 * p +: 3] = step[6:4];
+      failed_done[3 * p +: 3] = step[3:1];
+      failed_at_cut[p] = step[0];
     end
     result.valid = 1'b0;
-    result.edge_length[0] = meta.error ? 2'd0 : tags[14].length;
-    result.edge_length[1] = meta.error ? 2'd0 : tags[15].length;
-    result.edge_eob[0] = tags[14].eob;
-    result.edge_eob[1] = tags[15].eob;
+    result.go = meta.error ? failed_go : go;
+    result.done = meta.error ? failed_done : done;
+    result.at_cut = meta.error ? failed_at_cut : at_cut;
+    result.edge_length = meta.error ? 4'd0 : {tags[94 +: 2], tags[88 +: 2]};
+    result.edge_eob = {tags[93], tags[87]};
     result.start = meta.start;
     result.cut = meta.cut;
     result.cut_end = meta.cut_end;
@@ -141,21 +156,33 @@ module ifu_prefetch_queue
 
   // Parcels 14 and 15 of a head entry again, with the cut that the entry
   // behind it may put on parcel 16 or 17. An absent entry behind counts as a
-  // cut at 16, because its real cut could shorten an op that straddles.
-  function automatic view_t behind(view_t head, view_t next);
+  // cut at 16, because its real cut could shorten an op that straddles. Both
+  // cases are worked out ahead of the validity of the entry behind, which
+  // depends on the late write valid.
+  function automatic view_t edge_parcels(view_t head, logic cut_16, logic cut_17);
     view_t      result;
     logic [3:0] cut_at;
-    logic       cut_16;
-    logic       cut_17;
+    logic [6:0] step_14;
+    logic [6:0] step_15;
     result = head;
-    cut_16 = !head.cut && (!next.valid || (next.cut && next.cut_end == 4'd0));
-    cut_17 = !head.cut && next.valid && next.cut && next.cut_end == 4'd1;
-    cut_at = {cut_17, cut_16, head.cut && head.cut_end == 4'd15, head.cut && head.cut_end == 4'd14};
-    {result.go[14], result.done[14], result.at_cut[14]} =
-      parcel_step(head.edge_length[0], head.edge_eob[0], cut_at[0], cut_at[1], cut_at[2]);
-    {result.go[15], result.done[15], result.at_cut[15]} =
-      parcel_step(head.edge_length[1], head.edge_eob[1], cut_at[1], cut_at[2], cut_at[3]);
+    cut_at = {cut_17 && !head.cut, cut_16 && !head.cut,
+              head.cut && head.cut_end == 4'd15, head.cut && head.cut_end == 4'd14};
+    step_14 = parcel_step(head.edge_length[1:0], head.edge_eob[0], cut_at[0], cut_at[1], cut_at[2]);
+    step_15 = parcel_step(head.edge_length[3:2], head.edge_eob[1], cut_at[1], cut_at[2], cut_at[3]);
+    result.go = {step_15[6:4], step_14[6:4], head.go[41:0]};
+    result.done = {step_15[3:1], step_14[3:1], head.done[41:0]};
+    result.at_cut = {step_15[0], step_14[0], head.at_cut[13:0]};
     return result;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic view_t behind(view_t head, view_t next);
+  /* verilator lint_on UNUSEDSIGNAL */
+    view_t present;
+    view_t absent_next;
+    present = edge_parcels(head, next.cut && next.cut_end == 4'd0, next.cut && next.cut_end == 4'd1);
+    absent_next = edge_parcels(head, 1'b1, 1'b0);
+    return next.valid ? present : absent_next;
   endfunction
 
   // An absent entry behind the head reads as a cut at its first parcel and
@@ -163,11 +190,9 @@ module ifu_prefetch_queue
   function automatic view_t absent(view_t entry);
     view_t result;
     result = entry;
-    for (int p = 0; p < 16; p++) begin
-      result.go[p] = (p == 0) ? 3'b000 : 3'b001;
-      result.done[p] = (p == 0) ? 3'b001 : 3'b000;
-      result.at_cut[p] = p == 0;
-    end
+    result.go = {{15{3'b001}}, 3'b000};
+    result.done = {{15{3'b000}}, 3'b001};
+    result.at_cut = 16'd1;
     return result;
   endfunction
 

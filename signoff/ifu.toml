@@ -2,6 +2,7 @@ include = "signoff/ifu.limits.toml"
 design = "design.json"
 patience = 4
 
+
 [files]
 synth = "build/ifu/results/asap7/ifu/base/1_2_yosys.v"
 odb = "build/ifu/results/asap7/ifu/base/6_final.odb"
@@ -45,3 +46,9 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func_pred_on", "func_pred_off"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func_pred_on", "func_pred_off"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]

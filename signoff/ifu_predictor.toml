@@ -25,3 +25,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lookup_*"
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "fetch_*"
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "reset"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "restore_*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "update_*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "pred_*"
+output_ns = [0.0, 0.656]
+
+[[timing.port]]
+name = "bist_*"
+output_ns = [0.0, 0.656]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func_pred_on"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

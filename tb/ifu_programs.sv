@@ -179,6 +179,131 @@ package ifu_programs;
         functions.push_back(make_function(i < count / 2 ? 0 : 1));
     endfunction
 
+    // a call whose last parcel is even, so that its return address has pc[1] set
+    function pc_t odd_return_call(pc_t target);
+      pc_t pc;
+      pc = '1;
+      while (pc == '1) begin
+        int ops;
+        int parcels;
+        ops = $urandom_range(1, 4);
+        parcels = $urandom_range(ops, 2 * ops);
+        if ((image.cursor[0] ^ parcels[0]) == 1'b0)
+          parcels = (parcels < 3 * ops) ? parcels + 1 : parcels - 1;
+        pc = bundle(CONTROL_CALL, PATTERN_ALWAYS, ops, parcels);
+        if (pc == '1)
+          void'(bundle(CONTROL_NONE, PATTERN_ALWAYS, 1, 1));
+      end
+      image.set_target(pc, target);
+      return pc;
+    endfunction
+
+    // Functions nested depth deep, each calling the next, so that one pass
+    // through the chain fills every return-stack entry and returns through it
+    function pc_t call_chain(int depth);
+      pc_t entries[$];
+      pc_t calls[$];
+      bit placed;
+      for (int level = 0; level < depth; level++) begin
+        entries.push_back(region());
+        void'(bundle(CONTROL_NONE));
+        if (level < depth - 1)
+          calls.push_back(odd_return_call('0));
+        if ($urandom_range(1))
+          void'(bundle(CONTROL_NONE));
+        placed = 0;
+        while (!placed)
+          void'(bundle_or_plain(CONTROL_RETURN, PATTERN_ALWAYS, placed));
+      end
+      foreach (calls[i])
+        image.set_target(calls[i], entries[i+1]);
+      return entries[0];
+    endfunction
+
+    // One bundle of the given op lengths, slots from a shuffled order; the end
+    // bit goes on the op numbered last, or on none when last is negative
+    function void emit_shape(int lengths[$], int last);
+      int slots[8];
+      for (int i = 0; i < 8; i++)
+        slots[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i);
+        swap = slots[i];
+        slots[i] = slots[j];
+        slots[j] = swap;
+      end
+      foreach (lengths[i])
+        image.emit_op(lengths[i] - 1, i == last, slots[i % 8], $urandom_range(1023));
+    endfunction
+
+    // A trace of bundles of every shape: one to eight ops of mixed lengths,
+    // runs of more than eight ops or 16 parcels without an end bit, and jumps
+    // that cut them and land on any parcel of a block
+    function pc_t shapes(int bundles, pc_t close_target = '0);
+      pc_t start;
+      start = region($urandom_range(0, 15));
+      for (int i = 0; i < bundles; i++) begin
+        int pick;
+        int lengths[$];
+        int total;
+        pick = $urandom_range(99);
+        lengths.delete();
+        if (pick < 12) begin
+          bit placed;
+          pc_t pc;
+          pc = bundle_or_plain(($urandom_range(1)) ? CONTROL_JUMP : CONTROL_COND, PATTERN_ALWAYS, placed);
+          if (placed)
+            image.set_target(pc, region($urandom_range(0, 15)));
+          continue;
+        end
+        if (pick < 50) begin
+          // legal, up to 16 parcels
+          int ops;
+          ops = $urandom_range(1, 8);
+          total = 0;
+          for (int k = 0; k < ops; k++) begin
+            lengths.push_back($urandom_range(1, 3));
+            total += lengths[k];
+          end
+          while (total > 16) begin
+            int k;
+            k = $urandom_range(ops - 1);
+            if (lengths[k] > 1) begin
+              lengths[k]--;
+              total--;
+            end
+          end
+          emit_shape(lengths, ops - 1);
+        end else begin
+          // five to twelve ops of a mix of lengths, most of them too long
+          int ops;
+          int weight_two;
+          int weight_three;
+          ops = $urandom_range(5, 12);
+          weight_two = $urandom_range(0, 60);
+          weight_three = $urandom_range(0, 60);
+          for (int k = 0; k < ops; k++) begin
+            int roll;
+            roll = $urandom_range(99);
+            lengths.push_back((roll < weight_three) ? 3 : (roll < weight_two + weight_three) ? 2 : 1);
+          end
+          // with no end bit the rest joins a one-parcel bundle, so that the
+          // next jump still starts a bundle of its own
+          if ($urandom_range(3) == 0) begin
+            emit_shape(lengths, -1);
+            void'(image.emit_bundle(1, 1));
+          end else begin
+            emit_shape(lengths, ops - 1);
+          end
+        end
+        note_cursor();
+      end
+      void'(closing_jump(close_target == '0 ? start : close_target));
+      return start;
+    endfunction
+
     // A trace of bundles with branches, calls and returns. The last bundle
     // jumps to close_target, or to the start when that is zero.
     function pc_t branchy(int bundles, pc_t close_target = '0);

@@ -149,6 +149,11 @@ module ifu_tb;
   longint quiet_from = -1;
   bit reset_seen = 0;
   longint reset_checks_from = 0;
+  pc_t stall_on_setup = '0;
+  redirect_t held_setup;
+  longint pred_reset_from = -1;
+  bit pred_reset_flushed = 0;
+  int pred_reset_checked = 0;
 
   // execute statistics
   int bundles_taken = 0;
@@ -691,6 +696,12 @@ module ifu_tb;
       end else begin
         if (model.active)
           model.check_bundle(seen, e);
+        if (pred_reset_flushed) begin
+          pred_reset_checked++;
+          if (seen.pred[0] || seen.pred[2] || seen.pred[33:21] != '0 || seen.pred[37:34] != '0)
+            fail($sformatf("bundle at %h with PRED_RESET held: taken %b btb_hit %b history %h ras_ptr %0d",
+                           {seen.pc, 1'b0}, seen.pred[0], seen.pred[2], seen.pred[33:21], seen.pred[37:34]));
+        end
         if (measure_bubbles && last_taken_edge >= 0) begin
           if (int'(e - last_taken_edge - 1) > max_bubbles)
             max_bubbles = int'(e - last_taken_edge - 1);
@@ -799,6 +810,14 @@ module ifu_tb;
       if (request_valid && !ready)
         waiting_flushes++;
       model.flush(flush_redirect, request_valid && !ready, first_outstanding, e);
+      // every lookup after this edge is made with the predictor in reset
+      if (pred_reset_from >= 0 && e > pred_reset_from)
+        pred_reset_flushed = 1;
+      if (stall_on_setup != '0 && flush_redirect.loop_valid && flush_redirect.loop_start == stall_on_setup) begin
+        stall_forced = 1;
+        stall_on_setup = '0;
+        held_setup = flush_redirect;
+      end
       // misses and errors planted in a loop apply once the loop is set up
       if (flush_redirect.loop_valid) begin
         armed_start = flush_redirect.loop_start;
@@ -942,6 +961,22 @@ module ifu_tb;
     end
     traffic_expected = 1;
     last_bundle_edge = clk_edges;
+  endtask
+
+  // a redirect from the test on the path that execute is on
+  task automatic send_redirect(redirect_t r);
+    int guard;
+    test_redirect = r;
+    test_redirect_request = 1;
+    guard = 0;
+    while (test_redirect_request || clk_edges <= flush_edge) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 200) begin
+        fail("test redirect was never sent");
+        return;
+      end
+    end
   endtask
 
   task automatic run_bundles(int n);
@@ -1166,6 +1201,23 @@ module ifu_tb;
 
   // runs
 
+  // Code of most runs sits high, so that targets and addresses use the upper bits
+  function automatic block_t first_block(string name);
+    case (name)
+      "stream": return 27'h2aa8800;
+      "redirects": return 27'h5550800;
+      "loops": return 27'h7fe0800;
+      "ready": return 27'h3c3c800;
+      "updates": return 27'h0f0f800;
+      "resets": return 27'h1fff800;
+      "power": return 27'h6000800;
+      "badcut": return 27'h4924800;
+      "ring": return 27'h36d8800;
+      "errors": return 27'h7c01800;
+      default: return 27'h0000080;
+    endcase
+  endfunction
+
   task automatic run_workload();
     pc_t start;
     longint window_edge;
@@ -1245,6 +1297,7 @@ module ifu_tb;
     builder.weight_alternate = 20;
     builder.limit_sets = 0;
     builder.make_functions(8);
+    builder.functions.push_back(builder.call_chain(16));
     start = builder.prologue(builder.branchy(90));
     bring_up(1);
     plant_all(builder.plants);
@@ -1274,6 +1327,38 @@ module ifu_tb;
     end
   endfunction
 
+  // Stop at the setup of the loop, let its first pass fill the lines, then set
+  // it up again with an error on the second block. After a redirect back to the
+  // loop start that block is a buffer fetch of an unwritten line.
+  task automatic unwritten_line(loop_info_t info);
+    redirect_t again;
+    int guard;
+    int errors_then;
+    errors_then = faults_seen[FAULT_FETCH];
+    stall_on_setup = info.start;
+    guard = 0;
+    while (stall_on_setup != '0) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("loop at %h was never set up", {info.start, 1'b0}));
+        stall_on_setup = '0;
+        return;
+      end
+    end
+    wait_clk(40);
+    flush_error[info.start[30:4] + 27'd1] = 1;
+    send_redirect(held_setup);
+    wait_clk(40);
+    again = held_setup;
+    again.loop_valid = 0;
+    send_redirect(again);
+    stall_forced = 0;
+    run_bundles(100);
+    if (faults_seen[FAULT_FETCH] == errors_then)
+      fail("no FETCH_ERROR from a loop line left unwritten by an error response");
+  endtask
+
   task automatic run_loops();
     pc_t start;
     int blocks[$];
@@ -1298,6 +1383,7 @@ module ifu_tb;
     plant_all(builder.plants);
     start_at(start);
     run_bundles(1500);
+    unwritten_line(builder.loops[5]);
     // the same loops with a 20-cycle first pass everywhere, then with the loop buffer off
     foreach (builder.loops[i]) begin
       info = builder.loops[i];
@@ -1556,6 +1642,25 @@ module ifu_tb;
     start_at(start);
     run_bundles(2000);
 
+    // PRED_RESET held in traffic, with the clamps off: once a flush has passed,
+    // every bundle comes from a lookup in reset
+    train = 0;
+    reinforce = 0;
+    model.begin_change("PRED_RESET");
+    ring_write(REG_CTRL, CTRL_LB_ENABLE | CTRL_PRED_RESET, CTRL_LB_ENABLE | CTRL_PRED_RESET);
+    pred_reset_from = clk_edges + 4;
+    run_bundles(400);
+    pred_reset_from = -1;
+    pred_reset_flushed = 0;
+    ring_write(REG_CTRL, CTRL_LB_ENABLE, CTRL_LB_ENABLE);
+    wait_clk(8);
+    model.end_change();
+    if (pred_reset_checked < 200)
+      fail($sformatf("only %0d bundles checked with PRED_RESET held", pred_reset_checked));
+    train = 1;
+    reinforce = 1;
+    run_bundles(1000);
+
     // power down: clamps on, fetch runs not-taken
     train = 0;
     reinforce = 0;
@@ -1807,7 +1912,8 @@ module ifu_tb;
       void'(builder.bundle(CONTROL_NONE));
     end
     builder.note_cursor();
-    void'(builder.closing_jump(start));
+    pc = builder.closing_jump('0);
+    image.set_target(pc, builder.shapes(400, start));
     bring_up(1);
     latency_min = 1;
     latency_max = 3;
@@ -1825,6 +1931,7 @@ module ifu_tb;
   endtask
 
   initial begin
+    block_t base;
     rst_n = 1;
     ring_rst_n = 1;
     scan_en = 0;
@@ -1846,7 +1953,8 @@ module ifu_tb;
     image = new();
     model = new(image);
     model.trace = trace;
-    builder = new(image, 27'h0000080);
+    base = first_block(test_name);
+    builder = new(image, base);
     $display("run %s, clk half period %0d ps", test_name, clk_half_ps);
     case (test_name)
       "workload": run_workload();

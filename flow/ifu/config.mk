@@ -7,6 +7,11 @@ export DESIGN_NICKNAME = ifu
 # The partition comes in as its Liberty view, so its RTL stays out.
 PARTITION_FILES = %/ifu_predictor.sv %/ifu_sram_128x64.sv
 export VERILOG_FILES = $(filter-out $(PARTITION_FILES), $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The next-PC select and the clamps stay as separate modules, so that the
+# late prediction and ic_req_ready reach only their selects. The slang front
+# end names each instance's module as module$top.path.
+export SYNTH_KEEP_MODULES = ifu_next_pc$$ifu.u_fetch.u_next_pc ifu_pred_clamp$$ifu.u_pred_clamp
+
 export SDC_FILE = $(PROJECT_DIR)/constraints/ifu.sdc
 export IFU_SDC = $(SDC_FILE)
 
@@ -18,6 +23,7 @@ export BLOCK_VIEWS = $(PROJECT_DIR)/build/ifu_predictor/views
 export BLOCK_LEFS = $(BLOCK_VIEWS)/ifu_predictor.lef
 export BLOCK_SLOW_LIBS = $(BLOCK_VIEWS)/ifu_predictor_slow.lib
 export BLOCK_FAST_LIBS = $(BLOCK_VIEWS)/ifu_predictor_fast.lib
+export BLOCK_TYPICAL_LIBS = $(BLOCK_VIEWS)/ifu_predictor_typical.lib
 
 # floorplan
 # 1.3:1, long edges north and south, at 47% of the synthesized cell and

@@ -16,7 +16,6 @@ foreach inst [$block getInsts] {
     set partition $inst
   }
 }
-set partition_width [expr {[[$partition getMaster] getWidth] / 1000.0}]
 set partition_height [expr {[[$partition getMaster] getHeight] / 1000.0}]
 place_macro -macro_name [$partition getName] \
   -location [list $core_left [expr {$core_top - $partition_height}]] -orientation R0
