@@ -445,7 +445,13 @@ carries on after it. Execute is expected to take the fault and redirect.
      - The predicted target, as for a good cut.
 
 Several faults can be set on one bundle. An op is never assembled from parcels
-of two different fetch streams.
+of two different fetch streams. A cut within 16 parcels of the bundle's start
+takes precedence over OVERSIZE: the bundle ends at the cut with BAD_CUT alone,
+and an illegal op at the cut gives ILLEGAL_LENGTH and BAD_CUT. A bundle reaches
+a failed block when it would read any parcel of it. The ``iss_next_pc`` of a
+FETCH_ERROR bundle is the failed block's cut target if it was cut, and
+otherwise the first parcel of the block after it. A bundle cut by the 16-parcel
+limit takes one extra cycle.
 
 Fetch and prediction
 ====================

@@ -1,11 +1,10 @@
 // Prefetch queue. Fetched blocks wait here in fetch order with their parcel
-// tags and fetch metadata until the boundary tree has used them. A response is
-// written at the edge that accepts it into the free entry at the tail, whose
-// clock gate is opened from registered state alone, so the late write valid
-// only reaches the valid bits. The boundary tree reads the head entry and the
-// one behind it and pops one or both. What its walk starts from, the length
-// and stop of an op at every parcel, is kept ready in two view registers that
-// always hold the head and next entry, so it comes straight from flops.
+// tags and fetch metadata until the boundary tree pops them, one or two at a
+// time. A response is written at the edge that accepts it into the free tail
+// entry, whose clock gate opens on registered state alone, so the late write
+// valid only reaches the valid bits. Two view registers always hold what the
+// boundary tree starts from for the head and next entry, the length and stop
+// of an op at every parcel, so that it comes straight from flops.
 module ifu_prefetch_queue
   import ifu_pkg::*;
 #(
@@ -83,11 +82,15 @@ module ifu_prefetch_queue
   // as a one-hot, cut short at the cut, in go when the bundle goes on after it
   // and in done when it ends the bundle, and whether the op reaches the cut.
   // A failed entry reads as one-parcel ops. Parcel p holds bits 3p+2:3p.
+  // Parcels 14 and 15 are also kept as they read with no entry behind.
   typedef struct packed {
     logic        valid;
     logic [47:0] go;
     logic [47:0] done;
     logic [15:0] at_cut;
+    logic [5:0]  alone_go;
+    logic [5:0]  alone_done;
+    logic [1:0]  alone_at_cut;
     logic [3:0]  edge_length;
     logic [1:0]  edge_eob;
     logic [3:0]  start;
@@ -142,6 +145,9 @@ module ifu_prefetch_queue
       failed_at_cut[p] = step[0];
     end
     result.valid = 1'b0;
+    result.alone_go = '0;
+    result.alone_done = '0;
+    result.alone_at_cut = '0;
     result.go = meta.error ? failed_go : go;
     result.done = meta.error ? failed_done : done;
     result.at_cut = meta.error ? failed_at_cut : at_cut;
@@ -155,34 +161,39 @@ module ifu_prefetch_queue
   endfunction
 
   // Parcels 14 and 15 of a head entry again, with the cut that the entry
-  // behind it may put on parcel 16 or 17. An absent entry behind counts as a
-  // cut at 16, because its real cut could shorten an op that straddles. Both
-  // cases are worked out ahead of the validity of the entry behind, which
-  // depends on the late write valid.
-  function automatic view_t edge_parcels(view_t head, logic cut_16, logic cut_17);
-    view_t      result;
+  // behind it may put on parcel 16 or 17, and once more for no entry behind,
+  // which counts as a cut at 16 because the real cut could shorten an op that
+  // straddles. Whether the entry behind will be there depends on the late
+  // write valid, so the choice is left to the registered valid bit.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [13:0] edge_parcels(view_t head, logic cut_16, logic cut_17);
+  /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0] cut_at;
     logic [6:0] step_14;
     logic [6:0] step_15;
-    result = head;
     cut_at = {cut_17 && !head.cut, cut_16 && !head.cut,
               head.cut && head.cut_end == 4'd15, head.cut && head.cut_end == 4'd14};
     step_14 = parcel_step(head.edge_length[1:0], head.edge_eob[0], cut_at[0], cut_at[1], cut_at[2]);
     step_15 = parcel_step(head.edge_length[3:2], head.edge_eob[1], cut_at[1], cut_at[2], cut_at[3]);
-    result.go = {step_15[6:4], step_14[6:4], head.go[41:0]};
-    result.done = {step_15[3:1], step_14[3:1], head.done[41:0]};
-    result.at_cut = {step_15[0], step_14[0], head.at_cut[13:0]};
-    return result;
+    return {step_15[6:4], step_14[6:4], step_15[3:1], step_14[3:1], step_15[0], step_14[0]};
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic view_t behind(view_t head, view_t next);
   /* verilator lint_on UNUSEDSIGNAL */
-    view_t present;
-    view_t absent_next;
+    view_t       result;
+    logic [13:0] present;
+    logic [13:0] alone;
     present = edge_parcels(head, next.cut && next.cut_end == 4'd0, next.cut && next.cut_end == 4'd1);
-    absent_next = edge_parcels(head, 1'b1, 1'b0);
-    return next.valid ? present : absent_next;
+    alone = edge_parcels(head, 1'b1, 1'b0);
+    result = head;
+    result.go = {present[13:8], head.go[41:0]};
+    result.done = {present[7:2], head.done[41:0]};
+    result.at_cut = {present[1:0], head.at_cut[13:0]};
+    result.alone_go = alone[13:8];
+    result.alone_done = alone[7:2];
+    result.alone_at_cut = alone[1:0];
+    return result;
   endfunction
 
   // An absent entry behind the head reads as a cut at its first parcel and
@@ -363,7 +374,14 @@ module ifu_prefetch_queue
     head_meta.error = head_view_q.error;
     head_go = head_view_q.go;
     head_done = head_view_q.done;
+    if (!next_view_q.valid) begin
+      head_go[15:14] = head_view_q.alone_go;
+      head_done[15:14] = head_view_q.alone_done;
+    end
     head_at_cut = head_view_q.at_cut;
+    if (!next_view_q.valid) begin
+      head_at_cut[15:14] = head_view_q.alone_at_cut;
+    end
     next_valid = next_view_q.valid;
     next_meta = load(next_stored);
     next_meta.start = next_view_q.start;
