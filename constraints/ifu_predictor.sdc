@@ -55,12 +55,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lookup address and handshake, from the next-PC mux
-set lookup [get_ports {lookup_* fetch_*}]
+set lookup [get_ports {lookup_block* lookup_start* fetch_*}]
 set_input_delay {*}$outside -max 800 $lookup
 set_input_delay {*}$outside -min 0 $lookup
 
-# redirect, update, reset and BIST start, from registers at the top
-set registered [get_ports {reset restore_* update_* bist_start}]
+# redirect, update, reset, BIST start and the lookup enable, from registers
+# at the top
+set registered [get_ports {reset restore_* update_* bist_start lookup_en}]
 set_input_delay {*}$outside -max 200 $registered
 set_input_delay {*}$outside -min 0 $registered
 

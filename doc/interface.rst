@@ -192,7 +192,8 @@ of the registers.
      - Execute cannot take the bundle. Arrives 590 ps after the edge.
 
 A bundle is on the issue outputs when any bit of ``iss_valid`` or
-``iss_fault`` is set. It is taken at an edge where ``iss_stall`` is low. While
+``iss_fault`` is set. When no bundle is present, the other issue outputs carry
+no meaning, and an op slot whose ``iss_valid`` bit is low reads zero. It is taken at an edge where ``iss_stall`` is low. While
 ``iss_stall`` is high the outputs hold. Bundles are issued in program order of
 the fetched path.
 
@@ -553,7 +554,7 @@ and answers in order. At full rate its latency is at most four edges, and the
 IFU keeps at most six requests in flight, so one packet a cycle is sustained.
 Requests are limited by this cap, and not by free queue entries.
 
-The queue holds ``QUEUE_DEPTH`` entries (five). A response is predecoded and
+The queue holds ``QUEUE_DEPTH`` entries (six). A response is predecoded and
 written into the queue at the edge that accepts it. A response reaches the
 issue registers four edges after it arrives, and a loop-buffer line four edges
 after its read address is registered. One bundle per cycle is sustained.
@@ -600,7 +601,9 @@ CTRL bits and BIST start bits reach the ``clk`` domain through two-stage
 synchronizers, and BIST status comes back the same way, so a change is seen
 within three edges of the other clock. Done and fail bits are stable while
 busy is low. PRED_STATUS_ISO clamps bits 5:3 and 14:11 to zero. PRED_RESET
-holds the predictor in reset while set. While PRED_STATUS_ISO is set the
+holds the predictor in reset while set: it gives no hit, and its history,
+return-stack pointer and return-stack entries read zero. Updates sent while it
+is set are still written to the tables. While PRED_STATUS_ISO is set the
 predictor's BIST status is hidden, so a predictor BIST started then does not
 stop fetch (the predictor gives no hit while it runs).
 

@@ -189,9 +189,11 @@ every edge, at most four are outstanding. The cap of six leaves room for two
 more while responses wait on ``ic_rsp_ready``, so the cap never slows a cache
 that keeps to the stated latency.
 
-``QUEUE_DEPTH`` is the sizing parameter, 5 for now and 4 to 6 allowed. It is
-set after the first synthesis to bring the total nearest 49,000 cells, and the
-throughput run is repeated at the chosen depth.
+``QUEUE_DEPTH`` is the sizing parameter, with 4 to 6 allowed. After the
+first synthesis it is set to 6, the depth nearest the planned instance count
+(see Sizes). The testbench's stream run gives 1.000 bundles per cycle at the
+chosen depth, and the same run built at depths 4 and 5 outside the testbench
+also gives 1.000.
 
 Port budgets
 ============
@@ -726,43 +728,65 @@ observed.
 Sizes
 =====
 
-.. list-table::
+The plan started from 41,500 cells in the top and 6,000 in the partition. The
+first synthesis of the full RTL came out smaller, mostly because the aligner
+and slot router map to one-hot AND-OR selects rather than mux trees, and
+because predecode is wiring. We set ``QUEUE_DEPTH`` to 6, the depth in the
+allowed range that comes nearest the planned instance count, and took the
+corrected planned size from that synthesis.
+
+.. list-table:: Cells by unit at QUEUE_DEPTH 6
    :header-rows: 1
 
    * - Unit
      - Modules
-     - Cells
-   * - Fetch control and clamps
-     - ``ifu_fetch``, ``ifu_pred_clamp``
+     - Plan
+     - First synthesis
+   * - Fetch control, next-PC select and clamps
+     - ``ifu_fetch``, ``ifu_next_pc``, ``ifu_pred_clamp``
      - 3,000
+     - 5,041
    * - Prefetch queue and predecode
      - ``ifu_prefetch_queue``, ``ifu_predecode``
      - 11,000
+     - 8,738
    * - Boundary tree
      - ``ifu_boundary``
      - 6,000
+     - 6,413
    * - Aligner
      - ``ifu_aligner``
      - 10,000
+     - 4,896
    * - Slot router
      - ``ifu_slot_router``
      - 6,000
-   * - Loop buffer
-     - ``ifu_loop_buffer``
+     - 2,403
+   * - Loop buffer and top BIST engine
+     - ``ifu_loop_buffer``, ``ifu_mbist``
      - 2,500
-   * - BIST, ring node, crossings, clock and reset wrappers
-     - ``ifu_mbist``, ``ifu_ring``, ``ifu_clock_gate``, ``ifu_reset_sync``,
-       ``ifu_sync``
+     - 1,654
+   * - Ring node, crossings, clock and reset wrappers
+     - ``ifu_ring``, ``ifu_sync``, ``ifu_reset_sync``, ``ifu_clock_gate``
      - 3,000
-   * - ``ifu`` total
+     - 259
+   * - ``ifu`` total, five macros included
      -
      - 41,500
-   * - ``ifu_predictor``
-     - Gshare, BTB, return stack, history, BIST
+     - 29,409
+   * - ``ifu_predictor``, four macros and its BIST engine included
+     - 
      - 6,000
+     - 3,664
 
-These are planning figures and are corrected after the first synthesis. The
-locked cell ceilings are 86,000 for the top and 12,000 for the partition.
+The unit figures come from a synthesis that keeps the hierarchy (Yosys and
+ABC with RVT cells at SS), so that each unit can be counted. The flow's own
+synthesis maps for speed with LVT, RVT and SLVT cells and gives 35,340 cells
+at the top and 4,864 in the partition, about 40,200 together. That is the
+corrected planned size. Scan, timing repair, hold buffers, the clock tree and
+the tap cells add to it in the layout, and the runs record the counts at each
+stage. The locked cell ceilings are 86,000 for the top and 12,000 for the
+partition.
 
 Sign-off
 ========

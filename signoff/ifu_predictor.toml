@@ -32,6 +32,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "lookup_en"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
 name = "lookup_*"
 input_ns = [0.0, 0.8]
 

@@ -238,12 +238,53 @@ package ifu_programs;
         image.emit_op(lengths[i] - 1, i == last, slots[i % 8], $urandom_range(1023));
     endfunction
 
+    // Two ops spanning first parcels, then one or two spanning second
+    // parcels. The end bit goes on the last of these, or with run_on on the
+    // last of a few more ops, so that the bundle goes past them.
+    function void emit_pairs(int first, int second, bit run_on);
+      int lengths[$];
+      int split;
+      split = $urandom_range((first > 4) ? first - 3 : 1, (first > 3) ? 3 : first - 1);
+      lengths.push_back(split);
+      lengths.push_back(first - split);
+      if (second == 1 || (second <= 3 && $urandom_range(1))) begin
+        lengths.push_back(second);
+      end else begin
+        split = $urandom_range((second > 4) ? second - 3 : 1, (second > 3) ? 3 : second - 1);
+        lengths.push_back(split);
+        lengths.push_back(second - split);
+      end
+      if (run_on)
+        for (int k = $urandom_range(1, 4); k > 0; k--)
+          lengths.push_back($urandom_range(1, 3));
+      emit_shape(lengths, lengths.size() - 1);
+    endfunction
+
+    // pad with one plain bundle up to parcel
+    function void pad_to(int parcel);
+      int gap;
+      gap = (parcel - int'(image.cursor[3:0]) + 16) % 16;
+      if (gap > 0)
+        void'(image.emit_bundle($urandom_range((gap + 2) / 3, (gap > 8) ? 8 : gap), gap));
+    endfunction
+
     // A trace of bundles of every shape: one to eight ops of mixed lengths,
     // runs of more than eight ops or 16 parcels without an end bit, and jumps
     // that cut them and land on any parcel of a block
     function pc_t shapes(int bundles, pc_t close_target = '0);
       pc_t start;
       start = region($urandom_range(0, 15));
+
+      // every pair of two-op steps from every parcel
+      for (int parcel = 0; parcel < 16; parcel++)
+        for (int first = 2; first <= 6; first++)
+          for (int second = 1; second <= 6; second++)
+            for (int run_on = 0; run_on < 2; run_on++) begin
+              pad_to(parcel);
+              emit_pairs(first, second, run_on);
+            end
+      note_cursor();
+
       for (int i = 0; i < bundles; i++) begin
         int pick;
         int lengths[$];
@@ -258,6 +299,8 @@ package ifu_programs;
             image.set_target(pc, region($urandom_range(0, 15)));
           continue;
         end
+        // a late start half the time
+        pad_to(($urandom_range(1)) ? $urandom_range(11, 15) : $urandom_range(0, 15));
         if (pick < 50) begin
           // legal, up to 16 parcels
           int ops;
@@ -281,9 +324,21 @@ package ifu_programs;
           int ops;
           int weight_two;
           int weight_three;
-          ops = $urandom_range(5, 12);
-          weight_two = $urandom_range(0, 60);
-          weight_three = $urandom_range(0, 60);
+          ops = $urandom_range(6, 12);
+          case ($urandom_range(3))
+            0: begin
+              weight_two = 0;
+              weight_three = 100;
+            end
+            1: begin
+              weight_two = 100;
+              weight_three = 0;
+            end
+            default: begin
+              weight_two = $urandom_range(0, 50);
+              weight_three = $urandom_range(0, 50);
+            end
+          endcase
           for (int k = 0; k < ops; k++) begin
             int roll;
             roll = $urandom_range(99);

@@ -1913,7 +1913,7 @@ module ifu_tb;
     end
     builder.note_cursor();
     pc = builder.closing_jump('0);
-    image.set_target(pc, builder.shapes(400, start));
+    image.set_target(pc, builder.shapes(2500, start));
     bring_up(1);
     latency_min = 1;
     latency_max = 3;
@@ -1925,6 +1925,10 @@ module ifu_tb;
     delay_percent = 50;
     error_percent = 8;
     run_bundles(3000);
+    stall_percent = 0;
+    delay_percent = 0;
+    error_percent = 0;
+    run_bundles(8000);
     foreach (faults_seen[f])
       if (faults_seen[f] == 0 && f != FAULT_CUT)
         fail($sformatf("fault bit %0d never seen", f));
