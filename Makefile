@@ -16,19 +16,19 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
 
-.PHONY: synth floorplan place views view-files check image clean ci
+.PHONY: synth floorplan place cts views view-files report ir partition-ir check image clean ci
 
 # The top reads the partition as a macro, so its views come first.
 ifeq ($(LEVEL),ifu)
-synth floorplan place: views
+synth floorplan place cts: views
 views:
 	$(MAKE) views LEVEL=ifu_predictor
 else
-views: place
+views: cts
 	$(MAKE) view-files LEVEL=$(LEVEL)
 
-# One session a corner
-VIEW_STAGE = 3_place
+# One session a corner, from after the partition's clock tree
+VIEW_STAGE = 4_cts
 VIEWS = $(BUILD)/views/$(LEVEL)_typical.lib
 view-files: $(VIEWS)
 $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
@@ -47,6 +47,26 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# worst paths by clock and loop, latencies, Vt share
+REPORT_STAGE ?= 4_cts
+report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_loops.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=loops_$(REPORT_STAGE)
+
+# early static IR at the peak load; the top takes the partition's power
+IR_STAGE ?= 3_place
+ir:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_early.tcl CORNERS=typical IR_STAGE=$(IR_STAGE) \
+	  RUN_LOG_NAME_STEM=ir_$(IR_STAGE)
+ifeq ($(LEVEL),ifu)
+ir: partition-ir
+partition-ir:
+	$(MAKE) ir LEVEL=ifu_predictor
+endif
 
 check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

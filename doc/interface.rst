@@ -193,7 +193,7 @@ of the registers.
 
 A bundle is on the issue outputs when any bit of ``iss_valid`` or
 ``iss_fault`` is set. When no bundle is present, the other issue outputs carry
-no meaning, and an op slot whose ``iss_valid`` bit is low reads zero. It is taken at an edge where ``iss_stall`` is low. While
+no meaning, and so does an op slot whose ``iss_valid`` bit is low. It is taken at an edge where ``iss_stall`` is low. While
 ``iss_stall`` is high the outputs hold. Bundles are issued in program order of
 the fetched path.
 

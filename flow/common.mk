@@ -33,5 +33,14 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
+# clock tree and repair
+# Repair runs after the tree in POST_CTS_TCL, once the SDC has been read again
+# against the built tree. Hold is repaired at the fast corner with a margin for
+# the few picoseconds that flat timing loses against a level timed alone.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_report.tcl

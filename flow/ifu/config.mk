@@ -35,6 +35,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn_joins.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ifu/clock_gates.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 
 # scan chains by clock

@@ -5,7 +5,7 @@ read_db $::env(IMAGE_ODB)
 # save_image needs an explicit area when run without a window
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set resolution [expr {[lindex $area 2] / 1600.0}]
+set resolution [expr {[lindex $area 2] / 800.0}]
 
 gui::fit
 gui::set_display_controls "*" visible false

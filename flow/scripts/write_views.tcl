@@ -11,17 +11,24 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# The SDC leaves out the input drivers for the views.
+# The SDC leaves out the input drivers for the views. After the tree its
+# port budgets count from the built tree, and clock wires are on M5 as in the
+# tree step.
 set ::env(IFU_VIEWS) 1
-read_sdc $::env(IFU_SDC)
+set tree_built [expr {[string index $stage 0] >= 4}]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} {
+  set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
+}
+read_sdc $::env(IFU_SDC)
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }
-if {[string index $stage 0] >= 4} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -64,7 +71,7 @@ foreach rail {VDD_PRED VSS} {
 
 # Before the tree is built, the clock-tree arcs would carry the delay of an
 # unbuffered gated clock net into the top, so the block's clock stays ideal.
-if {[string index $stage 0] < 4} {
+if {!$tree_built} {
   set library [drop_groups $library {timing\(\)} _clock_tree_path]
 }
 
