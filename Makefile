@@ -71,9 +71,10 @@ endif
 check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+IMAGE_STAGE ?= 4_cts
 image:
 	mkdir -p $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_DIR=$(BUILD)/images \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_DIR=$(BUILD)/images \
 	  openroad -gui -no_splash $(CURDIR)/flow/scripts/image.tcl
 
 clean:
@@ -82,3 +83,6 @@ clean:
 # landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# the project's own checks of targets that sign-off does not measure
+include flow/checks.mk

@@ -566,7 +566,8 @@ The ring node takes one access per ``ring_clk`` cycle and answers each with
 ``ring_out_valid`` for one cycle, in the cycle that follows the edge which
 sampled the access. Registers are 32 bits wide.
 A write to a read-only register or to an unused address changes nothing and
-returns the register's value (zero for an unused address).
+returns the register's value (zero for an unused address). ``ring_out_data``
+is zero after ``ring_rst_n`` until the first response.
 
 .. list-table:: Ring registers
    :header-rows: 1

@@ -96,7 +96,9 @@ module ifu_ring (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_in_valid) begin
+    if (ring_reset) begin
+      ring_out_data <= '0;
+    end else if (ring_in_valid) begin
       ring_out_data <= read_value;
     end
   end

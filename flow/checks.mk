@@ -1,0 +1,52 @@
+# Project checks of the targets that sign-off does not measure
+
+CHECK_TOP = $(CURDIR)/build/ifu/results/asap7/ifu/base
+CHECK_PARTITION = $(CURDIR)/build/ifu_predictor/results/asap7/ifu_predictor/base
+CHECK_OPENROAD = openroad -exit -no_splash -threads 2
+
+# newest netlist and database of each level
+check_newest = $(firstword $(wildcard $(addprefix $(1)/,$(2))))
+CHECK_NETLISTS = 6_final.v 1_2_yosys.v
+CHECK_DATABASES = 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb
+CHECK_TOP_NETLIST ?= $(call check_newest,$(CHECK_TOP),$(CHECK_NETLISTS))
+CHECK_PARTITION_NETLIST ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_NETLISTS))
+CHECK_TOP_ODB ?= $(call check_newest,$(CHECK_TOP),$(CHECK_DATABASES))
+CHECK_PARTITION_ODB ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_DATABASES))
+
+# Utilization is a floorplan target, so it reads the placed databases.
+CHECK_PLACED = 3_place.odb 2_floorplan.odb
+CHECK_TOP_PLACED ?= $(call check_newest,$(CHECK_TOP),$(CHECK_PLACED))
+CHECK_PARTITION_PLACED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_PLACED))
+
+# An empty name would make a script fall back to other inputs, so it stops here.
+check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
+
+.PHONY: check-four-state check-isolation check-slvt check-bumps check-utilization
+
+check-four-state:
+	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
+	$(call check_need,four_state,$(CHECK_PARTITION_NETLIST),partition netlist)
+	bash scripts/four_state.sh
+	bash scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+check-isolation:
+	$(call check_need,isolation,$(CHECK_TOP_NETLIST),top netlist)
+	$(call check_need,isolation,$(CHECK_PARTITION_NETLIST),partition netlist)
+	bash scripts/isolation_sim.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+# each level alone, then both together
+check-slvt:
+	$(call check_need,slvt_share,$(CHECK_TOP_ODB),top database)
+	$(call check_need,slvt_share,$(CHECK_PARTITION_ODB),partition database)
+	$(CHECK_OPENROAD) -db $(CHECK_PARTITION_ODB) scripts/slvt_share.tcl
+	$(CHECK_OPENROAD) -db $(CHECK_TOP_ODB) scripts/slvt_share.tcl
+	PARTITION_ODB=$(CHECK_PARTITION_ODB) $(CHECK_OPENROAD) -db $(CHECK_TOP_ODB) scripts/slvt_share.tcl
+
+check-bumps:
+	$(call check_need,bump_map,$(CHECK_TOP_ODB),top database)
+	python3 scripts/bump_map.py --odb $(CHECK_TOP_ODB)
+
+check-utilization:
+	$(call check_need,utilization,$(CHECK_TOP_PLACED),placed top database)
+	$(call check_need,utilization,$(CHECK_PARTITION_PLACED),placed partition database)
+	PARTITION_ODB=$(CHECK_PARTITION_PLACED) $(CHECK_OPENROAD) -db $(CHECK_TOP_PLACED) scripts/utilization.tcl

@@ -1,0 +1,76 @@
+# Violetear IFU
+
+The instruction fetch unit of the Violetear VLIW DSP core: it fetches 256-bit
+packets from the instruction cache, predicts branches, finds bundle and op
+boundaries, and issues up to eight ops a cycle to eight issue slots. It is
+built in ASAP7 for 850 MHz (1.176 ns at SS) in two levels: the top `ifu` on
+VDD with five 64x64 register files (loop buffer), and the hardened partition
+`ifu_predictor` on the switchable rail VDD_PRED with four 128x64 register
+files (gshare table and a two-way BTB).
+
+![Placed top level](doc/images/ifu_placed.png)
+
+The picture is the top after placement (run 03 in runs/): the predictor
+partition in the north-west, the loop-buffer macros along the north edge,
+and the issue logic toward the south edge.
+
+**Status: not signed off.** The RTL and testbench are complete and pass
+sign-off's function checks; the layout has reached placement and clock tree
+synthesis. Routing, GDS and the full sign-off run are the next stage of
+work. Every open item stands in `signoff/pending`.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 | signoff bench, stream run |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | signoff bench, workload run |
+| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | signoff mutants |
+| Line and branch coverage | 90% | passed | signoff coverage |
+| Setup WNS at SS, placement stage (this stage's goal) | no worse than -59 ps | see runs/runs.rst | runs 01 to 05 |
+| Timing closed in every mode at SS and FF | 0 | not yet routed | |
+| SLVT share of standard cells | at most 32% | see runs/runs.rst | |
+| Static IR drop at 1.25 times peak power | 3% (1.8% top, 0.6% partition at peak) | not measured yet | |
+| Idle standard-cell power | at most 15% of full load | not measured yet | |
+| Four-state netlist simulation with predictor outputs unknown | no unknown output | see signoff/pending | |
+| Utilization at 1.3:1 | 47% | see runs/runs.rst | |
+
+## Using it
+
+Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+with OpenROAD and Yosys (with read_slang), Verilator 5, Icarus Verilog and
+KLayout, all as installed on the ASAP7 machine, with the ASAP7 platform in
+`$FLOW_HOME/platforms/asap7`.
+
+Test command (what CI runs):
+
+    make ci
+
+It runs sign-off's lock, design, bench, coverage and mutant checks, builds
+the partition through its clock tree and views and the top through
+placement, runs `signoff run --early` on both placed databases and the
+project's floorplan checker at both levels, and ends with a line of passed
+and failed steps.
+
+Other targets:
+
+    make place LEVEL=ifu_predictor     # or synth, floorplan, cts
+    make cts LEVEL=ifu                 # builds the partition and its views first
+    make report LEVEL=ifu              # loop and port paths at SS
+    make check LEVEL=ifu               # floorplan and scan targets
+    make ir                            # early static IR with the bump sites as sources
+
+Results go to `build/`, which is not committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| rtl/ | SystemVerilog, one module a file; `ifu.sv` is the top |
+| tb/ | the self-checking testbench, its reference model and the register-file models |
+| constraints/ | SDC for each level, with the mode taken from `SIGNOFF_MODE` |
+| flow/ | ORFS configuration and the project's floorplan, pin, power-grid, scan and clock-tree scripts |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| scripts/ | the floorplan checker, the CI script and the project's own checks |
+| doc/ | the plan, the interface specification, integration notes and the design review |
+| runs/ | the table of runs and a record of each run that decided something |
