@@ -16,11 +16,11 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
 
-.PHONY: synth floorplan place cts views view-files report ir partition-ir check image clean ci
+.PHONY: synth floorplan place cts route final views view-files report ir partition-ir check image clean ci
 
 # The top reads the partition as a macro, so its views come first.
 ifeq ($(LEVEL),ifu)
-synth floorplan place cts: views
+synth floorplan place cts route final: views
 views:
 	$(MAKE) views LEVEL=ifu_predictor
 else
@@ -50,6 +50,12 @@ place:
 
 cts:
 	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
 
 # worst paths by clock and loop, latencies, Vt share
 REPORT_STAGE ?= 4_cts

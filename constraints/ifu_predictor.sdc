@@ -84,3 +84,10 @@ if {$mode ne "func_pred_on"} {
   set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 }
+
+# In function scan_en and test_mode are held at 0, and shift runs at 100 MHz,
+# so in the flow's own mode their paths get eight clk cycles. At one cycle
+# the scan-enable tree took most of the repair after the clock tree.
+if {$mode eq "flow"} {
+  set_max_delay -from [get_ports {scan_en test_mode}] [expr {8 * $period}]
+}

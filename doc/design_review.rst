@@ -4,7 +4,7 @@ Design review
 
 The plan was worked through case by case before any design work, and each
 row below is a fault that a concrete case showed, with its fix and the run
-that covers it. Nothing has run yet, so no row has a result.
+that covers it. Results name the run that gave them (runs/runs.rst).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -33,7 +33,7 @@ that covers it. Nothing has run yet, so no row has a result.
      - Testbench run loops: loops of one to four blocks, counts 0, 1, 2 and
        100, a first pass that misses for 20 cycles, a first pass that skips
        a block, an error response inside a loop.
-     - not run yet
+     - passes (signoff bench, loops run)
    * - 2
      - The cache drops ``ic_req_ready`` in cycle 5. With the ready
        registered, the PC, history, return stack and loop count have already
@@ -46,7 +46,7 @@ that covers it. Nothing has run yet, so no row has a result.
      - Testbench run ready, with the ready dropped at random, also on
        predicted-taken branches, calls, returns and loop ends. Placed timing
        of the paths from ``ic_req_ready``.
-     - not run yet
+     - passes (signoff bench, ready run); ic_req_ready to the lookup pins +10 ps after the clock tree (run 05)
    * - 3
      - The predictor's clock gate opens only for lookups. With the queue
        full or the stall held, updates find no edge and are lost. During
@@ -56,7 +56,7 @@ that covers it. Nothing has run yet, so no row has a result.
      - The gate is open for a lookup, a pending update, reset and BIST.
      - Testbench run updates (updates while stalled with the queue full,
        then the predictions that follow). Testbench run ring/BIST/errors.
-     - not run yet
+     - passes (signoff bench, updates and ring runs)
    * - 4
      - Requests limited by free entries, with a registered credit and a
        port register on the response, hold each entry for six cycles. Depth
@@ -70,7 +70,7 @@ that covers it. Nothing has run yet, so no row has a result.
      - Testbench run stream (``bundles_per_cycle`` with 16-parcel bundles
        that straddle packets, at the chosen depth and a four-edge cache),
        repeated at depths 4 and 6. Testbench run workload.
-     - not run yet
+     - passes: 1.000 bundles per cycle at depths 4, 5 and 6 (run 00)
    * - 5
      - ``iss_stall`` is high for the whole of ``rst_n``. The S, A and B
        gates never open, so the reset never reaches those registers and
@@ -81,7 +81,7 @@ that covers it. Nothing has run yet, so no row has a result.
        minimum reset length is counted in edges of its own clock.
      - Testbench run resets, with the stall held through reset. Four-state
        reset check.
-     - not run yet
+     - passes (signoff bench, resets run; four-state check on RTL and synthesized netlists)
    * - 6
      - Three requests are in flight when ``rst_n`` falls. After the reset a
        redirect to 0x8000 is fetched, and the next response is the stale one
@@ -93,7 +93,7 @@ that covers it. Nothing has run yet, so no row has a result.
        testbench's cache model obeys it.
      - Testbench run resets: a reset in mid-traffic with requests in flight,
        and a fetch in the first cycle after the reset.
-     - not run yet
+     - passes (signoff bench, resets run)
    * - 7
      - At power-up the predictor's gate stays shut while clamped, PRED_RESET
        also holds its BIST engine, and the clamped status reads done at the
@@ -107,7 +107,7 @@ that covers it. Nothing has run yet, so no row has a result.
      - Testbench run power, with the sequence in mid-traffic. Gate-level
        simulation from random starts. Isolation simulation on the final
        netlist.
-     - not run yet
+     - passes (signoff bench, power run; isolation simulation on RTL with the partition's synthesized netlist); gate-level runs wait for the final netlist
    * - 8
      - A stale BTB entry cuts a block after parcel 9, inside a bundle that
        spans parcels 6 to 11. The boundary tree finds no end bit, carries on
@@ -119,7 +119,7 @@ that covers it. Nothing has run yet, so no row has a result.
        entry and redirects to the bundle's address.
      - Testbench run badcut, which plants an entry with a wrong end through
        the update port and checks that no bundle mixes two streams.
-     - not run yet
+     - passes (signoff bench, badcut run)
    * - 9
      - Gates next to the clock root are clocked about 250 ps before the
        registers. A stall at 590 ps then leaves 1,176 − 590 − 35 − 45 − 250
@@ -130,7 +130,7 @@ that covers it. Nothing has run yet, so no row has a result.
        stays within about 200 ps.
      - Placed timing at SS of every path from ``iss_stall`` to a gate
        enable, with the gates' clock latency beside the registers'.
-     - not run yet
+     - see run 05 for the stall paths after the clock tree
    * - 10
      - With both VDD_PRED sites inside the partition and VDD and VSS
        alternating elsewhere, the nearest VSS site is about 98 um from the
@@ -142,7 +142,7 @@ that covers it. Nothing has run yet, so no row has a result.
        partition is widened to hold VSS sites if the drop needs it.
      - Early static IR on the first placed database with the bump sites as
        sources, then the sign-off IR check at both levels.
-     - not run yet
+     - early static IR not yet run on the placed top
    * - 11
      - Partition outputs due at 450 ps leave 415 ps after the partition's own
        35 ps of uncertainty, against 240 ps of macro output and 220 ps of
@@ -152,7 +152,7 @@ that covers it. Nothing has run yet, so no row has a result.
        800 ps.
      - Placed timing of the partition against those budgets, and flat timing
        of the redirect loop across both levels.
-     - not run yet
+     - partition outputs meet 520 ps after its clock tree (run 02); flat timing waits for the routed levels
 
 A second reading of the plan raised three more cases. Each is resolved in
 the IFU interface.
@@ -176,7 +176,7 @@ the IFU interface.
        line is read only when its fetch heads the list and a queue entry is
        free.
      - Testbench run loops
-     - not run yet
+     - passes (signoff bench, loops run, with an eight-block loop at cache latency 4)
    * - 2
      - A redirect arrives while a request waits for ``ic_req_ready``.
        Taking it at once would withdraw or change a request that the cache
@@ -185,7 +185,7 @@ the IFU interface.
        that request's response is dropped. ``ic_req_addr`` is stable while
        ``ic_req_valid`` waits.
      - Testbench run ready
-     - not run yet
+     - passes (signoff bench, ready run: 346 redirects met a waiting request)
    * - 3
      - A bad cut falls in a bundle that crosses a block boundary. Execute
        knows only the bundle's first address, in the earlier block, so it
@@ -194,4 +194,4 @@ the IFU interface.
      - ``iss_pred`` carries ``cut_block``, the block of the entry that made
        the cut, and execute removes that entry.
      - Testbench run badcut
-     - not run yet
+     - passes (signoff bench, badcut run, including bundles that cross into the cutting block)

@@ -18,10 +18,15 @@ CHECK_PLACED = 3_place.odb 2_floorplan.odb
 CHECK_TOP_PLACED ?= $(call check_newest,$(CHECK_TOP),$(CHECK_PLACED))
 CHECK_PARTITION_PLACED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_PLACED))
 
+# Chains are stitched after global placement.
+CHECK_STITCHED = 6_final.odb 5_route.odb 4_cts.odb 3_place.odb
+CHECK_TOP_STITCHED ?= $(call check_newest,$(CHECK_TOP),$(CHECK_STITCHED))
+CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITCHED))
+
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-four-state check-isolation check-slvt check-bumps check-utilization
+.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -33,6 +38,11 @@ check-isolation:
 	$(call check_need,isolation,$(CHECK_TOP_NETLIST),top netlist)
 	$(call check_need,isolation,$(CHECK_PARTITION_NETLIST),partition netlist)
 	bash scripts/isolation_sim.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+check-scan-shift:
+	$(call check_need,scan_shift,$(CHECK_TOP_STITCHED),placed top database)
+	$(call check_need,scan_shift,$(CHECK_PARTITION_STITCHED),placed partition database)
+	bash scripts/scan_shift.sh $(CHECK_TOP_STITCHED) $(CHECK_PARTITION_STITCHED)
 
 # each level alone, then both together
 check-slvt:

@@ -314,8 +314,13 @@ foreach inst [$block getInsts] {
     if {$se eq "NULL"} {
       lappend plain "[$inst getName] (SE open)"
     }
-  } elseif {[string match DFFHQN* $master] && ![regexp {(^|\.)first_stage\M} [$inst getName]]} {
-    lappend plain [$inst getName]
+  } elseif {[string match DFFHQN* $master]} {
+    set name [$inst getName]
+    if {![regexp {(^|\.)first_stage\M} $name]
+        && ![regexp {^u_ring\.ctrl_q\[[01]\]} $name]
+        && ![regexp {^u_ring\.u_control_sync\.q\[[01]\]} $name]} {
+      lappend plain $name
+    }
   }
 }
 check scan_flops [expr {[llength $plain] == 0 && $scan_count > 0}] \

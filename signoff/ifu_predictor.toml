@@ -2,10 +2,13 @@ include = "signoff/ifu_predictor.limits.toml"
 design = "designs/ifu_predictor.json"
 patience = 3
 
+[vars]
+work = "build/ifu_predictor"
+
 [files]
-synth = "build/ifu_predictor/results/asap7/ifu_predictor/base/1_2_yosys.v"
-odb = "build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.odb"
-gds = "build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds"
+synth = "$work/results/asap7/ifu_predictor/base/1_2_yosys.v"
+odb = "$work/results/asap7/ifu_predictor/base/6_final.odb"
+gds = "$work/results/asap7/ifu_predictor/base/6_final.gds"
 
 # main mode first
 [[mode]]
@@ -78,3 +81,8 @@ name = "scan_*"
 modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the partition's set of scan ports; its clock gate takes scan_en as the test enable, and no other logic of the partition depends on test mode"

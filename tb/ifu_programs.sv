@@ -220,6 +220,20 @@ package ifu_programs;
       return entries[0];
     endfunction
 
+    // a call to callee, then a jump back to the call
+    function pc_t caller(pc_t callee);
+      pc_t start;
+      pc_t pc;
+      bit placed;
+      start = region();
+      placed = 0;
+      while (!placed)
+        pc = bundle_or_plain(CONTROL_CALL, PATTERN_ALWAYS, placed);
+      image.set_target(pc, callee);
+      void'(closing_jump(start));
+      return start;
+    endfunction
+
     // One bundle of the given op lengths, slots from a shuffled order; the end
     // bit goes on the op numbered last, or on none when last is negative
     function void emit_shape(int lengths[$], int last);

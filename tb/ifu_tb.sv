@@ -139,6 +139,7 @@ module ifu_tb;
   longint flush_edge = -1;
   redirect_t flush_redirect;
   bit test_redirect_request = 0;
+  bit test_redirect_fresh = 0;
   redirect_t test_redirect;
   longint clk_release_edge = 0;
   longint poison_edge = -1;
@@ -154,6 +155,8 @@ module ifu_tb;
   longint pred_reset_from = -1;
   bit pred_reset_flushed = 0;
   int pred_reset_checked = 0;
+  bit scramble = 0;
+  block_t scramble_blocks[$];
 
   // execute statistics
   int bundles_taken = 0;
@@ -161,6 +164,7 @@ module ifu_tb;
   int exec_bundles = 0;
   int mispredicts = 0;
   int return_mispredicts = 0;
+  int returns_predicted = 0;
   int fault_redirects = 0;
   int resyncs = 0;
   int correct_taken = 0;
@@ -272,6 +276,40 @@ module ifu_tb;
     ex_update_target = '0;
     ex_update_end = '0;
     ex_update_kind = '0;
+    if (scramble) begin
+      scramble_redirect();
+      scramble_counter();
+      scramble_entry();
+    end
+  endfunction
+
+  // Fields that no valid bit or enable qualifies carry junk. The BTB junk
+  // names blocks of the program, so that a stray write shows as a hit.
+  function automatic void scramble_redirect();
+    ex_redirect_pc = 31'($urandom);
+    ex_redirect_history = 13'($urandom);
+    ex_redirect_ras_ptr = 4'($urandom);
+    ex_redirect_loop_count = 16'($urandom);
+    ex_loop_start = 31'($urandom);
+    ex_loop_end = 31'($urandom);
+    ex_loop_count = 16'($urandom);
+  endfunction
+
+  function automatic void scramble_counter();
+    ex_update_counter_en = 1'($urandom);
+    ex_update_index = 13'($urandom);
+    ex_update_counter = 2'($urandom);
+    ex_update_taken = 1'($urandom);
+  endfunction
+
+  function automatic void scramble_entry();
+    ex_update_block = scramble_blocks[$urandom_range(scramble_blocks.size() - 1)];
+    ex_update_btb_en = 1'($urandom);
+    ex_update_btb_way = 1'($urandom);
+    ex_update_btb_valid = 1;
+    ex_update_target = 31'($urandom);
+    ex_update_end = 4'hf;
+    ex_update_kind = 2'($urandom_range(1, 3));
   endfunction
 
   function automatic void drive_redirect(redirect_t r);
@@ -299,6 +337,14 @@ module ifu_tb;
     ex_update_target = u.target;
     ex_update_end = u.end_parcel;
     ex_update_kind = u.kind;
+    if (scramble && !u.counter_en) begin
+      scramble_counter();
+      ex_update_counter_en = 0;
+    end
+    if (scramble && !u.btb_en) begin
+      scramble_entry();
+      ex_update_btb_en = 0;
+    end
     updates_sent++;
   endfunction
 
@@ -477,6 +523,8 @@ module ifu_tb;
       return_mispredicts++;
     else if (seen.pred[0])
       correct_taken++;
+    if (!mispredict && info.kind == CONTROL_RETURN && seen.pred[0])
+      returns_predicted++;
 
     // predictor update
     u = '0;
@@ -742,6 +790,13 @@ module ifu_tb;
       arch_valid = 1;
       arch_pc = test_redirect.pc;
       wrong_path = 0;
+      if (test_redirect_fresh) begin
+        call_stack.delete();
+        arch_ras_ptr = test_redirect.ras_ptr;
+        arch_loop_active = 0;
+        arch_loop_count = 0;
+        test_redirect_fresh = 0;
+      end
     end
     if (!updating && update_queue.size() > 0 && ex_allowed) begin
       updating = 1;
@@ -945,10 +1000,8 @@ module ifu_tb;
     test_redirect.pc = pc;
     test_redirect.history = history;
     test_redirect.ras_ptr = ras_ptr;
-    call_stack.delete();
-    arch_ras_ptr = ras_ptr;
-    arch_loop_active = 0;
-    arch_loop_count = 0;
+    // execute may still be on the old path until the redirect goes out
+    test_redirect_fresh = 1;
     test_redirect_request = 1;
     guard = 0;
     while (test_redirect_request) begin
@@ -1043,6 +1096,10 @@ module ifu_tb;
       ring_read(REG_BIST_STATUS, status);
       if ((top && status[0]) || (pred && status[3]))
         busy_seen = 1;
+      // Power-up polls for PRED_DONE alone as the end of the run, so a done
+      // bit never reads together with its busy bit.
+      if ((status[0] && status[1]) || (status[3] && status[4]))
+        fail($sformatf("BIST done while busy, status %h", status));
       if (!status_visible && status[14:3] != '0)
         fail($sformatf("predictor BIST status %h seen through PRED_STATUS_ISO", status));
       // done bits of an earlier run stay until this one shows busy
@@ -1260,6 +1317,61 @@ module ifu_tb;
     $display("workload: %0d taken branches measured", taken_measured);
     if (taken_measured < 300)
       fail("too few predicted taken branches in the workload");
+    predictor_checks(start);
+  endtask
+
+  // After the steady window: the return stack through deep calls, the
+  // predictor in reset, and the tables after BIST, all with junk on the
+  // execute fields that no valid bit or enable qualifies
+  task automatic predictor_checks(pc_t start);
+    pc_t chain;
+    int chain_checked;
+    int chain_returns;
+    chain = builder.caller(builder.call_chain(20));
+    image.check();
+    foreach (image.blocks[block])
+      scramble_blocks.push_back(block);
+    scramble = 1;
+
+    // a chain of 20 calls wraps the stack, from a few restored pointers
+    chain_checked = model.checked;
+    chain_returns = returns_predicted;
+    delay_percent = 20;
+    stall_percent = 10;
+    for (int k = 0; k < 4; k++) begin
+      start_at(chain, 13'($urandom), 4'($urandom));
+      run_bundles(250);
+    end
+    delay_percent = 0;
+    stall_percent = 0;
+    $display("call chain: %0d bundles checked, %0d returns predicted", model.checked - chain_checked,
+             returns_predicted - chain_returns);
+    if (returns_predicted - chain_returns < 40)
+      fail($sformatf("only %0d returns predicted in the call chain", returns_predicted - chain_returns));
+
+    // PRED_RESET held, clamps off
+    start_at(start);
+    run_bundles(200);
+    train = 0;
+    reinforce = 0;
+    model.begin_change("PRED_RESET");
+    ring_write(REG_CTRL, CTRL_LB_ENABLE | CTRL_PRED_RESET, CTRL_LB_ENABLE | CTRL_PRED_RESET);
+    pred_reset_from = clk_edges + 4;
+    run_bundles(250);
+    pred_reset_from = -1;
+    pred_reset_flushed = 0;
+    ring_write(REG_CTRL, CTRL_LB_ENABLE, CTRL_LB_ENABLE);
+    wait_clk(8);
+    model.end_change();
+    if (pred_reset_checked < 100)
+      fail($sformatf("only %0d bundles checked with PRED_RESET held", pred_reset_checked));
+    train = 1;
+    reinforce = 1;
+    run_bundles(300);
+
+    // both engines in traffic; nothing trained before them may hit after
+    bist_in_traffic(1, 1, start);
+    run_bundles(600);
   endtask
 
   task automatic run_stream();

@@ -29,9 +29,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 \
   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0 \
+# M8 and M9 carry no signals, so their straps take the layers' 2 um maximum
+# width at half the M7 pitch. At 1.6 um every 10.8 um, the loop buffer's
+# corner dropped 8.5% with the bump sites as sources.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0 \
   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset $top_offset \
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset $top_offset \
   -nets {VDD VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,11 +50,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # pdngen keeps the core grid off the partition, so its VSS straps are joined
 # to the top's after pdngen, and its VDD_PRED straps become the top's pins.
 define_pdn_grid -name partition -macro -cells ifu_predictor -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid partition -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0 \
   -nets {VDD_PRED VSS}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
 # loop-buffer macros, pins on M4 under the M5 straps
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# Each macro draws 2 mW through its M4 pins, so it gets its own M5 to M7
+# straps at a finer pitch than the core's.
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}

@@ -25,3 +25,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu_predictor/pins.tcl
 
 # scan chains by clock
 export IFU_SCAN_CHAINS = clk:0,1
+
+# final report
+# The partition's supply is VDD_PRED, which the platform's default omits.
+export PWR_NETS_VOLTAGES = VDD_PRED 0.7

@@ -26,6 +26,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # register files, pins on M4 under the M5 straps
+# The four register files draw 12 mW of the partition's 15 at peak, all in
+# the north band. With the core grid alone over them the band dropped 1.3%,
+# so each gets its own M5 to M7 straps at a finer pitch.
 define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}

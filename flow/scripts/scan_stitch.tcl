@@ -104,10 +104,19 @@ foreach entry $::env(IFU_SCAN_CHAINS) {
       set previous [[$flop findITerm QN] getNet]
     }
 
+    # A port must not meet a flop directly, so a chain that ends at its own
+    # port leaves through a buffer placed by its last flop.
     lassign [scan_out_pin $block $chain] kind object
     if {$kind eq "bterm"} {
-      [$block findBTerm "scan_out\[$chain\]"] disconnect
-      [$block findBTerm "scan_out\[$chain\]"] connect $previous
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      $port disconnect
+      set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      $port connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
     } else {
       $object connect $previous
     }
@@ -126,6 +135,8 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+global_connect
 
 set unstitched [expr {[llength [concat {*}[dict values $flops]]] - $stitched}]
 if {$unstitched != 0} {

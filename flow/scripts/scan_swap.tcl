@@ -6,6 +6,15 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The first stage of every synchronizer stays off the chains. So do the
+# clamp enables (CTRL bits PRED_ISO and PRED_STATUS_ISO and the synchronizer
+# stages behind them), because shifting must never change the isolation.
+set unscanned {
+  {(^|\.)first_stage\M}
+  {^u_ring\.ctrl_q\[[01]\]}
+  {^u_ring\.u_control_sync\.q\[[01]\]}
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -14,9 +23,14 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # The first stage of every synchronizer stays off the chains.
   set name [$inst getName]
-  if {[regexp {(^|\.)first_stage\M} $name]} {
+  set plain 0
+  foreach pattern $unscanned {
+    if {[regexp $pattern $name]} {
+      set plain 1
+    }
+  }
+  if {$plain} {
     incr kept
     continue
   }
@@ -34,4 +48,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops now SDFH, $kept synchronizer first stages kept"
+puts "Scan swap: $swapped flops now SDFH, $kept synchronizer first stages and clamp enables kept"

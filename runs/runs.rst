@@ -1,0 +1,178 @@
+Runs
+====
+
+Timing is at SS with placement parasitics. Hold is at FF. Clock-tree rows are
+after the repair in the tree stage, read again from the database with the
+report script. Figures through the register files rest on their typical-only
+view and are estimates. No run has reached global routing, so overflow and
+DRC counts are not available yet. Utilization at the top is flat: the cells
+of both levels, taps and macros over the top's core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area, utilization
+     - Cells
+     - SLVT
+   * - :doc:`01_predictor_place_depth6`
+     - ifu_predictor
+     - 3_place
+     - -44
+     - -1.74
+     - (ideal clocks)
+     - n/a
+     - n/a
+     - 1,821 um2, 47%
+     - 4,864 (synthesis)
+     - not measured
+   * - :doc:`02_predictor_cts_register_files`, leaf
+     - ifu_predictor
+     - 4_cts
+     - -75
+     - -2.53
+     - -31
+     - n/a
+     - n/a
+     - not measured
+     - not measured
+     - not measured
+   * - :doc:`02_predictor_cts_register_files`, +1 level
+     - ifu_predictor
+     - 4_cts
+     - -65
+     - -2.10
+     - -12
+     - n/a
+     - n/a
+     - 1,903 um2, 49%
+     - 5,879
+     - 24.4%
+   * - :doc:`02_predictor_cts_register_files`, +2 levels
+     - ifu_predictor
+     - 4_cts
+     - -96
+     - -0.10
+     - +12
+     - n/a
+     - n/a
+     - 1,878 um2, 48%
+     - 5,564
+     - 22.6%
+   * - :doc:`02_predictor_cts_register_files`, final
+     - ifu_predictor
+     - 4_cts
+     - -23
+     - -0.06
+     - +6
+     - n/a
+     - n/a
+     - 1,882 um2, 48%
+     - 5,613
+     - 20.9%
+   * - :doc:`03_top_place_depth6`
+     - ifu
+     - 3_place
+     - -48
+     - -1.21
+     - (ideal clocks)
+     - n/a
+     - n/a
+     - flat 45.2%
+     - 35,340 (synthesis)
+     - not measured
+   * - :doc:`04_predictor_lookup_en_budget`
+     - ifu_predictor
+     - 4_cts
+     - -5.5
+     - -0.06
+     - +8.7
+     - n/a
+     - n/a
+     - 1,878 um2, 48%
+     - 5,577 (synthesis 4,864)
+     - 20.9%
+   * - :doc:`05_top_cts_first`
+     - ifu
+     - 3_place
+     - -43
+     - -0.12
+     - (ideal clocks)
+     - n/a
+     - n/a
+     - flat 45.5%
+     - 35,576 (synthesis)
+     - not measured
+   * - :doc:`05_top_cts_first`
+     - ifu
+     - 4_cts
+     - -34.4
+     - -0.45
+     - +14.6
+     - n/a
+     - n/a
+     - 11,623 um2, flat 51.5%
+     - 46,910
+     - 8.0%
+   * - :doc:`07_grid_and_second_tree`
+     - ifu_predictor
+     - 4_cts
+     - -1.6
+     - -0.01
+     - +5.5
+     - n/a
+     - n/a
+     - 1,882 um2, 48%
+     - 5,611 (synthesis 4,864)
+     - 20.5%
+   * - :doc:`07_grid_and_second_tree`, second run
+     - ifu
+     - 3_place
+     - -91
+     - -0.30
+     - (ideal clocks)
+     - n/a
+     - n/a
+     - flat 45.4%
+     - 35,929 (synthesis)
+     - not measured
+   * - :doc:`07_grid_and_second_tree`, tree stopped
+     - ifu
+     - 4_cts
+     - -64 to -89 (repair stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`07_grid_and_second_tree`, tree rebuilt
+     - ifu
+     - 4_cts
+     - -10.7
+     - -0.05
+     - +14.4
+     - n/a
+     - n/a
+     - 11,670 um2, flat 51.8%
+     - 47,670
+     - 7.3%
+   * - :doc:`08_predictor_route_trial`
+     - ifu_predictor
+     - 6_final (trial copy of run 07)
+     - -7.6 (sign-off)
+     - -0.025
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,180 um2 die
+     - 4,860 (synthesis)
+     - 20.5% (run 07)

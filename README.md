@@ -21,19 +21,27 @@ work. Every open item stands in `signoff/pending`.
 
 ## Targets
 
+Figures are from the runs named; runs/runs.rst has the table and a record of
+each. Timing figures through the register files rest on their typical-only
+Liberty views and are estimates.
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 | signoff bench, stream run |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | signoff bench, workload run |
-| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | signoff mutants |
-| Line and branch coverage | 90% | passed | signoff coverage |
-| Setup WNS at SS, placement stage (this stage's goal) | no worse than -59 ps | see runs/runs.rst | runs 01 to 05 |
-| Timing closed in every mode at SS and FF | 0 | not yet routed | |
-| SLVT share of standard cells | at most 32% | see runs/runs.rst | |
-| Static IR drop at 1.25 times peak power | 3% (1.8% top, 0.6% partition at peak) | not measured yet | |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Four-state netlist simulation with predictor outputs unknown | no unknown output | see signoff/pending | |
-| Utilization at 1.3:1 | 47% | see runs/runs.rst | |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 00, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 00 |
+| Mutants caught in the partition's draw | 85%, 70% | 22 of 30, 10 of 20 | run 08 |
+| Line and branch coverage | 90% | passes | run 00 |
+| Setup WNS at SS after the clock tree, this stage's goal -59 ps | top, partition | -10.7 ps, -1.6 ps | run 07 |
+| Hold WNS at FF after the clock tree | 0 | +14.4 ps, +5.5 ps | run 07 |
+| Timing closed in every mode at SS and FF, routed | 0 | partition trial: -7.6 ps setup, +6.9 ps hold; top not routed | run 08 |
+| SLVT share of standard cells | at most 32% | top 7.3%, partition 20.5% | run 07 |
+| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.96%, VSS 3.13% (early); partition 1.28% | runs 06, 08 |
+| Idle standard-cell power | at most 15% of full load | not measured | |
+| Four-state reset check, no control output unknown | none unknown | passes on RTL and synthesized netlists | own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on RTL with the partition netlist | own script |
+| Utilization at 1.3:1 | 47% | 45.4% at placement, 51.8% after the tree | run 07 |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,929 and 4,864 | run 07 |
 
 ## Using it
 
