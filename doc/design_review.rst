@@ -46,7 +46,7 @@ that covers it. Results name the run that gave them (runs/runs.rst).
      - Testbench run ready, with the ready dropped at random, also on
        predicted-taken branches, calls, returns and loop ends. Placed timing
        of the paths from ``ic_req_ready``.
-     - passes (signoff bench, ready run); ic_req_ready to the lookup pins +10 ps after the clock tree (run 05)
+     - passes (signoff bench, ready run); ic_req_ready to the partition's lookup pins has +20.3 ps at SS after the clock tree (run 07)
    * - 3
      - The predictor's clock gate opens only for lookups. With the queue
        full or the stall held, updates find no edge and are lost. During
@@ -130,7 +130,7 @@ that covers it. Results name the run that gave them (runs/runs.rst).
        stays within about 200 ps.
      - Placed timing at SS of every path from ``iss_stall`` to a gate
        enable, with the gates' clock latency beside the registers'.
-     - see run 05 for the stall paths after the clock tree
+     - met: iss_stall to the three stall-gate enables has +165 to +233 ps at SS after the clock tree, with the gates clocked at 118 to 196 ps and their registers at 282 to 363 ps (run 07)
    * - 10
      - With both VDD_PRED sites inside the partition and VDD and VSS
        alternating elsewhere, the nearest VSS site is about 98 um from the
@@ -142,7 +142,7 @@ that covers it. Results name the run that gave them (runs/runs.rst).
        partition is widened to hold VSS sites if the drop needs it.
      - Early static IR on the first placed database with the bump sites as
        sources, then the sign-off IR check at both levels.
-     - early static IR not yet run on the placed top
+     - open: with the bump sites as sources no assignment of the free sites meets 1.8% on both rails; the best, C3 to VDD and B3 to VSS, gives VDD 1.96% and VSS 3.13% (run 06). A VSS site inside a wider partition, or more joins from its VSS straps, is the next step
    * - 11
      - Partition outputs due at 450 ps leave 415 ps after the partition's own
        35 ps of uncertainty, against 240 ps of macro output and 220 ps of
@@ -152,7 +152,7 @@ that covers it. Results name the run that gave them (runs/runs.rst).
        800 ps.
      - Placed timing of the partition against those budgets, and flat timing
        of the redirect loop across both levels.
-     - partition outputs meet 520 ps after its clock tree (run 02); flat timing waits for the routed levels
+     - partition outputs within 1.6 ps of the 520 ps budget after its clock tree (run 07), 7.6 ps short on the routed trial (run 08); the top's redirect loop has +125 ps (run 07); flat timing waits for both routed levels
 
 A second reading of the plan raised three more cases. Each is resolved in
 the IFU interface.

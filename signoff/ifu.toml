@@ -57,3 +57,8 @@ output_ns = [0.0, 0.4704]
 what = "constant_output"
 names = ["iss_op[3]", "iss_op[4]", "iss_op[5]", "iss_op[52]", "iss_op[53]", "iss_op[99]", "iss_op[101]", "iss_op[149]", "iss_op[195]", "iss_op[196]", "iss_op[244]", "iss_op[291]"]
 reason = "an op routed to slot s carries s in its slot field (op bits 5:3), so the slot-field bits that are 0 in s read 0 in every cycle"
+
+# the measured window of the workload run
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -86,3 +86,8 @@ output_ns = [0.0, 4.0]
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode belongs to the partition's set of scan ports; its clock gate takes scan_en as the test enable, and no other logic of the partition depends on test mode"
+
+# the measured window of the workload run
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

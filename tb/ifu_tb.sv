@@ -1327,6 +1327,9 @@ module ifu_tb;
     pc_t chain;
     int chain_checked;
     int chain_returns;
+    // Filling sets that already hold two branch blocks costs whole blocks of
+    // one-parcel padding, so the chain may share them and evict entries.
+    builder.limit_sets = 0;
     chain = builder.caller(builder.call_chain(20));
     image.check();
     foreach (image.blocks[block])
@@ -1346,7 +1349,7 @@ module ifu_tb;
     stall_percent = 0;
     $display("call chain: %0d bundles checked, %0d returns predicted", model.checked - chain_checked,
              returns_predicted - chain_returns);
-    if (returns_predicted - chain_returns < 40)
+    if (returns_predicted - chain_returns < 100)
       fail($sformatf("only %0d returns predicted in the call chain", returns_predicted - chain_returns));
 
     // PRED_RESET held, clamps off
