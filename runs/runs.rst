@@ -176,3 +176,14 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - 4,860 (synthesis)
      - 20.5% (run 07)
+   * - :doc:`09_predictor_signoff`
+     - ifu_predictor
+     - 6_final, whole sign-off
+     - -4.2
+     - -0.015
+     - +8.3
+     - 0
+     - 0
+     - 4,180 um2 die
+     - 5,667 standard cells
+     - 25.4%
