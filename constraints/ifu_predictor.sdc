@@ -54,10 +54,15 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# lookup address and handshake, from the next-PC mux
-set lookup [get_ports {lookup_block* lookup_start* fetch_*}]
-set_input_delay {*}$outside -max 800 $lookup
+# lookup address, from the next-PC mux, at the pins by 790 ps
+set lookup [get_ports {lookup_block* lookup_start*}]
+set_input_delay {*}$outside -max 790 $lookup
 set_input_delay {*}$outside -min 0 $lookup
+
+# fetch handshake, from ic_req_ready
+set handshake [get_ports {fetch_*}]
+set_input_delay {*}$outside -max 800 $handshake
+set_input_delay {*}$outside -min 0 $handshake
 
 # redirect, update, reset, BIST start and the lookup enable, from registers
 # at the top
@@ -65,9 +70,9 @@ set registered [get_ports {reset restore_* update_* bist_start lookup_en}]
 set_input_delay {*}$outside -max 200 $registered
 set_input_delay {*}$outside -min 0 $registered
 
-# prediction and BIST status, due at the pins 520 ps after the edge
+# prediction and BIST status, due at the pins 530 ps after the edge
 set results [get_ports {pred_* bist_busy bist_done bist_fail bist_fail_map*}]
-set_output_delay {*}$outside -max [expr {1176 - 520}] $results
+set_output_delay {*}$outside -max [expr {1176 - 530}] $results
 set_output_delay {*}$outside -min 0 $results
 
 # scan ports

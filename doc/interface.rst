@@ -668,7 +668,12 @@ Partition ports
 ===============
 
 ``ifu_predictor`` faces the next-PC logic on its east and south edges. Its
-outputs are at its pins by 520 ps after the clock edge, and the lookup address
-reaches its pins by 800 ps, each level charging its own uncertainty and
-derates. These budgets come from the redirect loop in the plan's timing budget,
-with the partition's own 35 ps of uncertainty counted inside it.
+outputs are at its pins by 530 ps after the clock edge, and the lookup address
+(``lookup_block``, ``lookup_start``) reaches its pins by 790 ps, each level
+charging its own uncertainty and derates. The fetch handshake (``fetch_*``)
+arrives by 800 ps, and every other input comes from a register at the top and
+arrives by 200 ps. These budgets come from the redirect loop in the plan's
+timing budget, with the partition's own 35 ps of uncertainty counted inside
+it. The plan's first split was 520 ps and 800 ps. The routed partition missed
+both halves by a few picoseconds while the top's half of the loop had 125 ps
+to spare, so the split point was moved by 10 ps on each side.

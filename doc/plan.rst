@@ -292,7 +292,9 @@ crossings and the hold buffers on the macro pins.
 The partition is timed alone, so the loop is cut at its pins and each level
 charges its own 35 ps of uncertainty and its own derates. The partition's
 outputs must be at its pins by 520 ps and the lookup address reaches its pins
-by 800 ps. The split below takes 5% derate on logic (the macro's 10% is
+by 800 ps in this first split. After the partition's routed sign-off run
+missed both by a few picoseconds, with 125 ps to spare in the top's half, the
+budgets became 530 ps and 790 ps (IFU interface, Partition ports). The split below takes 5% derate on logic (the macro's 10% is
 already in its 240 ps). Of the 120 ps on the way back, 40 ps of wire go to
 the top, and the hash with the fan-out to the four macros (80 ps) to the
 partition.

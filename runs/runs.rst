@@ -187,3 +187,14 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - 5,667 standard cells
      - 25.4%
+   * - :doc:`10_partition_budget_split`
+     - ifu_predictor
+     - 6_final of run 09, re-timed
+     - +5.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,180 um2 die
+     - 5,667 standard cells
+     - 25.4%

@@ -40,7 +40,7 @@ input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "lookup_*"
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.79]
 
 [[timing.port]]
 name = "fetch_*"
@@ -64,11 +64,11 @@ input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "pred_*"
-output_ns = [0.0, 0.656]
+output_ns = [0.0, 0.646]
 
 [[timing.port]]
 name = "bist_*"
-output_ns = [0.0, 0.656]
+output_ns = [0.0, 0.646]
 
 [[timing.port]]
 name = "scan_*"

@@ -15,9 +15,12 @@ partition in the north-west, the loop-buffer macros along the north edge,
 and the issue logic toward the south edge.
 
 **Status: not signed off.** The RTL and testbench are complete and pass
-sign-off's function checks; the layout has reached placement and clock tree
-synthesis. Routing, GDS and the full sign-off run are the next stage of
-work. Every open item stands in `signoff/pending`.
+sign-off's function checks. The partition `ifu_predictor` is routed to GDS
+and passes every sign-off check but its static IR drop (0.74% against
+0.6%). The top has reached clock tree synthesis; its routing, GDS and
+sign-off run, flat timing of both levels and idle power are the next stage
+of work. Every open item stands in `signoff/pending`, and only SIGNOFF PASS
+at both levels is a sign-off.
 
 ## Targets
 
@@ -30,13 +33,13 @@ Liberty views and are estimates.
 | Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream |
 | Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 00, workload |
 | Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 00 |
-| Mutants caught in the partition's draw | 85%, 70% | 22 of 30, 10 of 20 | run 08 |
+| Mutants caught in the partition's draw | 85%, 70% | 28 of 30, 18 of 20 | run 09 |
 | Line and branch coverage | 90% | passes | run 00 |
 | Setup WNS at SS after the clock tree, this stage's goal -59 ps | top, partition | -10.7 ps, -1.6 ps | run 07 |
 | Hold WNS at FF after the clock tree | 0 | +14.4 ps, +5.5 ps | run 07 |
-| Timing closed in every mode at SS and FF, routed | 0 | partition trial: -7.6 ps setup, +6.9 ps hold; top not routed | run 08 |
-| SLVT share of standard cells | at most 32% | top 7.3%, partition 20.5% | run 07 |
-| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.96%, VSS 3.13% (early); partition 1.28% | runs 06, 08 |
+| Timing closed in every mode at SS and FF, routed | 0 | partition: +5.8 ps setup, +8.3 ps hold; top not routed | run 10 |
+| SLVT share of standard cells | at most 32% | top 7.3% (tree), partition 25.4% (final) | runs 07, 09 |
+| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.96%, VSS 3.13% (early); partition 0.74% (sign-off) | runs 06, 09 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Four-state reset check, no control output unknown | none unknown | passes on RTL and synthesized netlists | own script |
 | Isolation simulation, 10,000 cycles | no unknown output | passes on RTL with the partition netlist | own script |
