@@ -198,3 +198,14 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - 5,667 standard cells
      - 25.4%
+   * - :doc:`11_partition_dense_grid` (not kept)
+     - ifu_predictor
+     - 6_final, trial copy
+     - -11.1
+     - -0.018
+     - +11.2
+     - 0
+     - 0
+     - 4,180 um2 die
+     - not counted
+     - not measured
