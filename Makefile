@@ -2,7 +2,7 @@
 
 LEVEL ?= ifu
 FLOW_HOME ?= /opt/orfs/flow
-BUILD = $(CURDIR)/build/$(LEVEL)
+BUILD ?= $(CURDIR)/build/$(LEVEL)
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add
 # to it. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
@@ -11,24 +11,25 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD) \
-  NUM_CORES=8 \
+  NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
 
-.PHONY: synth floorplan place cts route final views view-files report ir partition-ir check image clean ci
+# Results repeat exactly only at the same thread count, so each level has its
+# own. The partition runs beside the top's jobs.
+THREADS_ifu = 8
+THREADS_ifu_predictor = 4
+THREADS = $(THREADS_$(LEVEL))
 
-# The top reads the partition as a macro, so its views come first.
-ifeq ($(LEVEL),ifu)
-synth floorplan place cts route final: views
-views:
-	$(MAKE) views LEVEL=ifu_predictor
-else
-views: cts
-	$(MAKE) view-files LEVEL=$(LEVEL)
+.PHONY: synth floorplan place cts route final eco views view-files handoff signoff report ir partition-ir check image clean ci
 
-# One session a corner, from after the partition's clock tree
-VIEW_STAGE = 4_cts
+# One session a corner, from the routed level. Views from the partition's
+# clock tree let the top start early, but their clock latency differs from
+# the routed block's, and a top balanced to them misses hold on the final
+# views.
+VIEW_STAGE ?= 6_final
+VIEW_STEP = $(if $(filter 6_final,$(VIEW_STAGE)),final,cts)
 VIEWS = $(BUILD)/views/$(LEVEL)_typical.lib
 view-files: $(VIEWS)
 $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
@@ -37,6 +38,15 @@ $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
 	    VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# The top reads the partition as a macro, so its views come first.
+ifeq ($(LEVEL),ifu)
+synth floorplan place cts route final: views
+views:
+	$(MAKE) views LEVEL=ifu_predictor
+else
+views: $(VIEW_STEP)
+	$(MAKE) view-files LEVEL=$(LEVEL) VIEW_STAGE=$(VIEW_STAGE)
 endif
 
 synth:
@@ -56,6 +66,16 @@ route:
 
 final:
 	$(ORFS) finish
+
+# hold ECO on the routed database, then the final stage of the eco variant
+ECO_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/eco
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(CURDIR)/flow/scripts/eco_hold.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold
+	rm -rf $(BUILD)/objects/asap7/$(LEVEL)/eco
+	cp -r $(BUILD)/objects/asap7/$(LEVEL)/base $(BUILD)/objects/asap7/$(LEVEL)/eco
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # worst paths by clock and loop, latencies, Vt share
 REPORT_STAGE ?= 4_cts
@@ -85,6 +105,32 @@ image:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF,
+# SDC, UPF and the bump assignment
+HANDOFF = $(CURDIR)/build/handoff
+handoff:
+	$(MAKE) final LEVEL=ifu
+	$(MAKE) view-files LEVEL=ifu
+	for level in ifu_predictor ifu; do \
+	  results=$(CURDIR)/build/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
+	  cp $(CURDIR)/build/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp $(CURDIR)/constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp upf/ifu.upf flow/ifu/bumps.csv $(HANDOFF)/ifu/
+
+# every level from a clean checkout to GDS, both sign-off runs and the
+# project's own checks; a failing step does not stop the rest
+OWN_CHECKS = check-four-state check-isolation check-scan-shift check-slvt check-bumps \
+  check-utilization check-upf check-flat-timing check-idle-power
+signoff: handoff
+	status=0; \
+	signoff run signoff/ifu_predictor.toml --out build/signoff/ifu_predictor || status=1; \
+	signoff run signoff/ifu.toml --out build/signoff/ifu || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # landing checks, as CI runs them
 ci:

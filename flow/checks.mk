@@ -26,7 +26,7 @@ CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITC
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization
+.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -60,3 +60,21 @@ check-utilization:
 	$(call check_need,utilization,$(CHECK_TOP_PLACED),placed top database)
 	$(call check_need,utilization,$(CHECK_PARTITION_PLACED),placed partition database)
 	PARTITION_ODB=$(CHECK_PARTITION_PLACED) $(CHECK_OPENROAD) -db $(CHECK_TOP_PLACED) scripts/utilization.tcl
+
+# power intent against the top's netlist
+check-upf:
+	$(call check_need,upf,$(CHECK_TOP_NETLIST),top netlist)
+	UPF=upf/ifu.upf TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  PARTITION_LEF=build/ifu_predictor/views/ifu_predictor.lef \
+	  PARTITION_LIB=build/ifu_predictor/views/ifu_predictor_typical.lib \
+	  $(CHECK_OPENROAD) scripts/upf_check.tcl
+
+# Idle power is a figure of the finished layout, so it takes the final
+# netlists and parasitics of both levels and nothing older.
+IDLE_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+IDLE_PARTITION_NETLIST ?= $(CHECK_PARTITION)/6_final.v
+IDLE_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
+IDLE_PARTITION_SPEF ?= $(CHECK_PARTITION)/6_final.spef
+
+check-idle-power:
+	bash scripts/idle_power.sh $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) $(IDLE_TOP_SPEF) $(IDLE_PARTITION_SPEF)

@@ -209,3 +209,14 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - not counted
      - not measured
+   * - :doc:`13_top_route_signoff`
+     - ifu
+     - 6_final, whole sign-off
+     - -32.7
+     - -1.08
+     - see record
+     - 0
+     - 0
+     - 52.0% flat
+     - 48,271 standard cells
+     - 7.4%

@@ -29,8 +29,9 @@ partition_odb=build/ifu_predictor/results/asap7/ifu_predictor/base/3_place.odb
 # function
 step function signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/function
 
-# layout through placement; the top's rule builds the partition and its views first
-step place make place LEVEL=ifu
+# layout through placement; the top's rule builds the partition and its views
+# first, here from the partition's clock tree to keep the landing run short
+step place make place LEVEL=ifu VIEW_STAGE=4_cts
 
 # constraints and taps on the placed databases
 step early_partition signoff run signoff/ifu_predictor.toml --early "$partition_odb" --out build/signoff_ci/early_partition

@@ -1,4 +1,4 @@
-include = "signoff/ifu.limits.toml"
+include = ["signoff/ifu.limits.toml", "signoff/ifu.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -55,8 +55,18 @@ output_ns = [0.0, 0.4704]
 
 [[allow]]
 what = "constant_output"
-names = ["iss_op[3]", "iss_op[4]", "iss_op[5]", "iss_op[52]", "iss_op[53]", "iss_op[99]", "iss_op[101]", "iss_op[149]", "iss_op[195]", "iss_op[196]", "iss_op[244]", "iss_op[291]"]
-reason = "an op routed to slot s carries s in its slot field (op bits 5:3), so the slot-field bits that are 0 in s read 0 in every cycle"
+names = ["ring_out_data[15]", "ring_out_data[16]", "ring_out_data[18]", "ring_out_data[20]", "ring_out_data[21]", "ring_out_data[22]", "ring_out_data[23]", "ring_out_data[29]", "ring_out_data[30]", "ring_out_data[31]"]
+reason = "no ring register has these bits, and the ID register's value has them at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ring_in_data[*]"]
+reason = "write data above bit 3 has no register field to land in: CTRL uses bits 3:0 and BIST_CTRL bits 1:0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_q"]
+reason = "CTRL and BIST_CTRL bits reach clk, and BIST status reaches ring_clk, through two-stage synchronizers; each is a level that holds for many cycles of the receiving clock"
 
 # the measured window of the workload run
 [power]

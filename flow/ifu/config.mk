@@ -40,3 +40,6 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 
 # scan chains by clock
 export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
+
+# GDS merge
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds

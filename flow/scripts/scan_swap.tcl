@@ -9,10 +9,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # The first stage of every synchronizer stays off the chains. So do the
 # clamp enables (CTRL bits PRED_ISO and PRED_STATUS_ISO and the synchronizer
 # stages behind them), because shifting must never change the isolation.
+# The database keeps the netlist's escapes, so a bracket may follow a
+# backslash.
 set unscanned {
   {(^|\.)first_stage\M}
-  {^u_ring\.ctrl_q\[[01]\]}
-  {^u_ring\.u_control_sync\.q\[[01]\]}
+  {^u_ring\.ctrl_q\\?\[[01]\\?\]}
+  {^u_ring\.u_control_sync\.q\\?\[[01]\\?\]}
 }
 
 set swapped 0

@@ -65,7 +65,7 @@ close $stream
 
 # write_timing_model lists the supply ports as signal inputs. They are taken
 # out, since the LEF and the top's grid carry them.
-foreach rail {VDD_PRED VSS} {
+foreach rail {VDD VDD_PRED VSS} {
   set library [drop_groups $library "pin\\(\"$rail\"\\)" direction]
 }
 
