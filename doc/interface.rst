@@ -664,6 +664,16 @@ the clamp-enable registers are on no scan chain. To test the predictor's chains
 (``scan_out`` 6 and 7), PRED_ISO is cleared through the ring before shift
 begins, and it then holds through shift and capture.
 
+Outline
+=======
+
+The block is a 1.3:1 rectangle, 155.844 um wide and 119.88 um high
+(18,682 um² of die, 18,092 um² of core inside a 1.08 um margin). The core is
+sized so that the synthesized standard cells of both levels and the nine
+register files fill 47% of it. Placement reached 45.4% and the routed block
+52.0% (run 13), the rise coming from hold buffers and repair. The die area
+is the figure that the limits can take as a goal.
+
 Partition ports
 ===============
 

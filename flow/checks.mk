@@ -78,3 +78,49 @@ IDLE_PARTITION_SPEF ?= $(CHECK_PARTITION)/6_final.spef
 
 check-idle-power:
 	bash scripts/idle_power.sh $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) $(IDLE_TOP_SPEF) $(IDLE_PARTITION_SPEF)
+
+# Flat timing and the clock measurement read the final netlists, parasitics
+# and databases of both levels, and nothing older.
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
+FLAT_PARTITION_NETLIST ?= $(CHECK_PARTITION)/6_final.v
+FLAT_PARTITION_SPEF ?= $(CHECK_PARTITION)/6_final.spef
+SKEW_TOP_ODB ?= $(CHECK_TOP)/6_final.odb
+SKEW_PARTITION_ODB ?= $(CHECK_PARTITION)/6_final.odb
+SKEW_PARTITION_VIEWS ?= $(CURDIR)/build/ifu_predictor/views
+
+.PHONY: check-flat-timing check-clock-skew
+
+check-flat-timing:
+	bash scripts/flat_timing.sh $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
+
+# cell libraries of a corner as the platform lists them for the project's
+# threshold voltages, as shell text for a recipe
+check_libs = $$($(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ifu/config.mk print-$(1) | sed -n 's/^$(1): //p')
+
+SKEW_OUT = $(CURDIR)/build/checks/clock_skew
+CHECK_STA = sta -no_splash -threads 2 -exit
+skew_failed = { grep -h FAIL $(1) || tail -5 $(1); exit 1; }
+
+# each level alone and flat, at one corner
+skew_corner = libs="$(call check_libs,$(2))"; \
+  export FLOW_HOME=$(FLOW_HOME) SKEW_CORNER=$(1) SKEW_LIBS="$$libs" SKEW_OUT=$(SKEW_OUT); \
+  SKEW_VIEW=ifu_predictor SKEW_ODB=$(SKEW_PARTITION_ODB) SKEW_SPEF=$(FLAT_PARTITION_SPEF) \
+    SKEW_SDC=constraints/ifu_predictor.sdc $(CHECK_OPENROAD) scripts/clock_skew.tcl \
+    > $(SKEW_OUT)/ifu_predictor_$(1).log 2>&1 || $(call skew_failed,$(SKEW_OUT)/ifu_predictor_$(1).log); \
+  SKEW_VIEW=ifu SKEW_ODB=$(SKEW_TOP_ODB) SKEW_SPEF=$(FLAT_TOP_SPEF) SKEW_SDC=constraints/ifu.sdc \
+    SKEW_PARTITION_LIB=$(SKEW_PARTITION_VIEWS)/ifu_predictor_$(1).lib $(CHECK_OPENROAD) scripts/clock_skew.tcl \
+    > $(SKEW_OUT)/ifu_$(1).log 2>&1 || $(call skew_failed,$(SKEW_OUT)/ifu_$(1).log); \
+  SKEW_VIEW=flat FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+    FLAT_SDC=constraints/ifu.sdc $(CHECK_STA) scripts/clock_skew.tcl \
+    > $(SKEW_OUT)/flat_$(1).log 2>&1 || $(call skew_failed,$(SKEW_OUT)/flat_$(1).log)
+
+check-clock-skew:
+	rm -rf $(SKEW_OUT)
+	mkdir -p $(SKEW_OUT)
+	$(call skew_corner,slow,WC_NLDM_LIB_FILES)
+	$(call skew_corner,fast,BC_NLDM_LIB_FILES)
+	{ printf "%-14s %-6s %-9s %-24s %6s %5s %9s %9s %9s %8s %8s\n" view corner clock sinks pins unclocked \
+	    min_ps mean_ps max_ps skew_ps ocv_ps; cat $(SKEW_OUT)/*_SS.txt $(SKEW_OUT)/*_FF.txt; } > $(SKEW_OUT)/clock_skew.txt
+	cat $(SKEW_OUT)/clock_skew.txt

@@ -87,6 +87,39 @@ so ``scan_out[1]`` is unknown for 11 cycles after reset (four-state) and in 45
 of the isolation run's 10,000 cycles. No prediction or BIST status output was
 unknown with the predictor forced unknown and the clamps on.
 
+Flat timing and clock arrivals
+------------------------------
+
+``make check-flat-timing`` links both final netlists, reads each level's SPEF
+(the partition's under ``u_predictor``) and times each mode at one corner a
+session. It agrees with sign-off's top run on the worst path and finds hold
+met across the boundary:
+
+.. code-block:: text
+
+   mode           corner  setup_ns   hold_ns  bnd_setup   bnd_hold
+   func_pred_on   SS        -0.033     0.017     -0.028      0.086
+   func_pred_on   FF         0.194     0.004      0.267      0.034
+   func_pred_off  SS        -0.033     0.017     -0.011      0.135
+   func_pred_off  FF         0.194     0.004      0.267      0.061
+   scan_shift     SS         0.979     0.017      5.623      0.086
+   scan_shift     FF         1.080     0.009      5.770      0.034
+
+``make check-clock-skew`` gives the arrivals at SS (ps, min, mean, max):
+
+.. code-block:: text
+
+   flat  clk registers                 275.5  308.5  354.7   skew 79.1
+   flat  clk register files            291.2  312.1  331.0
+   flat  clk partition registers       300.9  306.5  311.9
+   ifu   clk partition pin             171.6
+   ifu_predictor alone, registers      149.7  155.3  160.6   skew 11.0
+   ring_clk registers                   95.1   97.9   99.5   skew 4.4
+
+The partition's registers land within 2 ps of the top's mean flat, so the
+top's tree was balanced against the routed views as intended. The 79 ps
+spread at the top is the gated against the ungated branches.
+
 Hold ECO
 --------
 

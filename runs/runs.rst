@@ -209,6 +209,17 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - not counted
      - not measured
+   * - :doc:`12_partition_grid_channels` (next build)
+     - ifu_predictor
+     - 6_final, whole sign-off, own folder
+     - +3.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,180 um2 die
+     - 5,659 standard cells
+     - not measured
    * - :doc:`13_top_route_signoff`
      - ifu
      - 6_final, whole sign-off

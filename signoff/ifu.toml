@@ -33,6 +33,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "ifu_predictor"
 lef = "build/ifu_predictor/views/ifu_predictor.lef"
 gds = "build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds"
+report = "build/signoff/ifu_predictor/report.json"
 lib = { slow = "build/ifu_predictor/views/ifu_predictor_slow.lib", fast = "build/ifu_predictor/views/ifu_predictor_fast.lib", typical = "build/ifu_predictor/views/ifu_predictor_typical.lib" }
 
 [[inserted]]

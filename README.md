@@ -19,7 +19,8 @@ whole sign-off run. The partition passes every check but its static IR drop
 (0.74% against 0.6%, run 09). The top passes every check but setup at SS
 (-32.7 ps), slew at FF (0.6 ps over on three pins), static IR (VDD 1.88%,
 VSS 5.33% against 1.8%), and, in the project's own checks, scan shift,
-four-state, isolation and final utilization (run 13). The causes are in
+four-state, isolation, flat timing, idle power and final utilization
+(run 13). The causes are in
 runs/13_top_route_signoff.rst. Every open item stands in `signoff/pending`,
 and only SIGNOFF PASS at both levels is a sign-off. The RTL is not frozen:
 run 13 calls for a reset on the last register of scan chain 1.
@@ -41,7 +42,8 @@ Liberty views and are estimates.
 | Hold at FF, routed, every mode | 0 | partition +8.3 ps; top in sign-off's record | runs 10, 13 |
 | SLVT share of standard cells | at most 32% | top 7.4%, partition 25.4%, both 9.3% (final) | run 13 |
 | Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.88%, VSS 5.33%; partition 0.74% | runs 09, 13 |
-| Idle standard-cell power | at most 15% of full load | not measured on the final netlists | |
+| Idle standard-cell power | at most 15% of full load | 22.6% (top 15.6%, partition 78.7%) | run 13, own script |
+| Flat timing of both levels, every mode | 0 | setup -33 ps at SS, hold +4 ps at FF | run 13, own script |
 | Four-state reset check, no control output unknown | none unknown | RTL passes; final netlists: scan_out[1] unknown 11 cycles | run 13 |
 | Isolation simulation, 10,000 cycles | no unknown output | final netlists: scan_out unknown in 45 cycles, nothing else | run 13 |
 | Scan shift through every chain | every bit | chains 6 and 7 fail (clamp enables on chains) | run 13 |
@@ -77,6 +79,9 @@ Other targets:
     make handoff                       # GDS, LEF, Liberty a corner, netlist, SPEF, SDC, UPF, bumps
     make signoff                       # all of the above, both sign-off runs and the own checks
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
+
+`make eco` (a hold ECO on the routed database) stopped in detailed routing on
+its first trial (run 13), so it is not part of `make signoff`.
 
 Results go to `build/`, which is not committed.
 
