@@ -163,7 +163,7 @@ with open(start_path) as start, open(end_path) as end, open(out_path, 'w') as ou
         late = late.rstrip('\n')
         writing = not any(skip for _, _, skip in stack)
 
-        # nets: the difference of the two runs
+        # nets, as the difference of the two runs
         a = NET.match(early)
         b = NET.match(late)
         if a and b and a.group(1) == b.group(1):
@@ -176,6 +176,7 @@ with open(start_path) as start, open(end_path) as end, open(out_path, 'w') as ou
                           f'(TC {tc}))\n')
                 nets += 1
             elif stack and '/' in stack[-1][0]:
+                # cells whose flat names hold the divider go to Tcl, in transitions a second
                 path = '/'.join(name for name, _, _ in stack)
                 if path.startswith(scope + '/'):
                     instance = '/'.join(sta_name(name) for name, _, _ in stack[len(scope.split('/')):])

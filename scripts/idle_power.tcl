@@ -14,6 +14,20 @@ source constraints/ifu.sdc
 if {$::env(IDLE_TOP_SPEF) ne ""} {
   read_spef $::env(IDLE_TOP_SPEF)
   read_spef -path u_predictor $::env(IDLE_PART_SPEF)
+
+  # Dummy clock loads and unused inputs have no wires, so a few hundred
+  # drivers go without parasitics. Parasitics of another build miss most.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set parasitics [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated]} {
+    error "no parasitic annotation report: $parasitics"
+  }
+  set cell_count [llength [get_cells -hierarchical *]]
+  puts "FIGURE drivers_without_parasitics $unannotated"
+  if {$unannotated > 0.02 * $cell_count} {
+    error "$unannotated drivers have no parasitics"
+  }
 }
 
 # leaf cells by level
