@@ -26,7 +26,7 @@ Results
      - -32.7 ps (93 endpoints, TNS -1.08 ns)
    * - Hold at FF
      - +14.4 ps
-     - see sign-off's timing record
+     - +5.5 ps
    * - Standard cells, top
      - 47,670
      - 48,271 (without taps and fill)

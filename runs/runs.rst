@@ -225,7 +225,7 @@ of both levels, taps and macros over the top's core.
      - 6_final, whole sign-off
      - -32.7
      - -1.08
-     - see record
+     - +5.5
      - 0
      - 0
      - 52.0% flat

@@ -39,7 +39,7 @@ Liberty views and are estimates.
 | Mutants caught in the partition's draw | 85%, 70% | 28 of 30, 18 of 20 | run 09 |
 | Line and branch coverage | 90% | passes | runs 00, 13 |
 | Setup at SS, routed, every mode | 0 | partition +5.8 ps; top -32.7 ps | runs 10, 13 |
-| Hold at FF, routed, every mode | 0 | partition +8.3 ps; top in sign-off's record | runs 10, 13 |
+| Hold at FF, routed, every mode | 0 | partition +8.3 ps; top +5.5 ps | runs 10, 13 |
 | SLVT share of standard cells | at most 32% | top 7.4%, partition 25.4%, both 9.3% (final) | run 13 |
 | Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.88%, VSS 5.33%; partition 0.74% | runs 09, 13 |
 | Idle standard-cell power | at most 15% of full load | 22.6% (top 15.6%, partition 78.7%) | run 13, own script |
