@@ -344,7 +344,24 @@ module ifu_fetch
                      | (sel_sequential & sequential_buffer);
 
   // predictor handshake
-  assign lookup_en = sel_redirect | (pc_valid_q & ~bist_active_q);
+  // A PC that holds without a request (at the request cap) looks up again
+  // only when the tables may have changed since its last lookup: after an
+  // update or a BIST. Its block, the history and the macros' read data are
+  // otherwise those of the last lookup, so the outputs are the same and the
+  // predictor's clock stays gated while the front end is stalled. Every term
+  // is a register, as the partition's budget for lookup_en assumes.
+  logic lookup_stale_q;
+
+  assign lookup_en = sel_redirect
+                   | (pc_valid_q & ~bist_active_q & (req_valid_q | buffer_go_q | lookup_stale_q));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_stale_q <= 1'b1;
+    end else begin
+      lookup_stale_q <= (lookup_stale_q & ~lookup_en) | update_valid | bist_active_q;
+    end
+  end
   assign fetch_accept = go;
   assign fetch_used = pred_applies;
   assign restore_valid = sel_redirect;

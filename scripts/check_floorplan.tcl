@@ -301,8 +301,9 @@ if {$level eq "ifu"} {
 }
 
 # scan flops
-# Every flop but a synchronizer's first stage and the reset synchronizers is
-# an SDFH with SE on scan_en.
+# Every flop but a synchronizer's first stage, the reset synchronizers and
+# the clamp enables is an SDFH with SE on scan_en. The database keeps the
+# netlist's escapes, so a bracket may follow a backslash.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain {}
 set scan_count 0
@@ -317,8 +318,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match DFFHQN* $master]} {
     set name [$inst getName]
     if {![regexp {(^|\.)first_stage\M} $name]
-        && ![regexp {^u_ring\.ctrl_q\[[01]\]} $name]
-        && ![regexp {^u_ring\.u_control_sync\.q\[[01]\]} $name]} {
+        && ![regexp {^u_ring\.ctrl_q\\?\[[01]\\?\]} $name]
+        && ![regexp {^u_ring\.u_control_sync\.q\\?\[[01]\\?\]} $name]} {
       lappend plain $name
     }
   }

@@ -98,6 +98,21 @@ foreach entry $::env(IFU_SCAN_CHAINS) {
     set members [lrange $members $per_chain end]
     set band [sort_by 1 $band]
 
+    # The chain ends on its northernmost register with a synchronous reset
+    # (Yosys names it for its $_SDFF_ or $_SDFFE_ cell), so that scan_out is
+    # known once reset has been held for a cycle. A reset that waits for the
+    # enable ($_SDFFCE_) does not count.
+    set last -1
+    for {set i 0} {$i < [llength $band]} {incr i} {
+      if {[regexp {\$_SDFFE?_} [[lindex $band $i] getName]]} {
+        set last $i
+      }
+    }
+    if {$last < 0} {
+      error "scan_stitch.tcl: chain $chain has no register with a reset to end on"
+    }
+    set band [concat [lreplace $band $last $last] [list [lindex $band $last]]]
+
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $band {
       [$flop findITerm SI] connect $previous
