@@ -345,11 +345,12 @@ module ifu_fetch
 
   // predictor handshake
   // A PC that holds without a request (at the request cap) looks up again
-  // only when the tables may have changed since its last lookup: after an
-  // update or a BIST. Its block, the history and the macros' read data are
-  // otherwise those of the last lookup, so the outputs are the same and the
-  // predictor's clock stays gated while the front end is stalled. Every term
-  // is a register, as the partition's budget for lookup_en assumes.
+  // only when its last lookup may be out of date: after a fetch or a redirect,
+  // which move the history, an update, which writes the tables, or a BIST.
+  // Its block, the history and the macros' read data are otherwise those of
+  // the last lookup, so the outputs are the same and the predictor's clock
+  // stays gated while the front end is stalled. Every term of lookup_en is a
+  // register, as the partition's budget for it assumes.
   logic lookup_stale_q;
 
   assign lookup_en = sel_redirect
@@ -359,7 +360,7 @@ module ifu_fetch
     if (reset) begin
       lookup_stale_q <= 1'b1;
     end else begin
-      lookup_stale_q <= (lookup_stale_q & ~lookup_en) | update_valid | bist_active_q;
+      lookup_stale_q <= (lookup_stale_q & ~lookup_en) | go | sel_redirect | update_valid | bist_active_q;
     end
   end
   assign fetch_accept = go;

@@ -38,6 +38,11 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn_joins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ifu/clock_gates.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 
+# repair
+# Run 13 left three pins 0.6 ps over the 320 ps slew limit at FF once routed,
+# so repair aims 10% under it.
+export SLEW_MARGIN = 10
+
 # scan chains by clock
 export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
 

@@ -20,6 +20,34 @@ foreach inst [$block getInsts] {
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set top_offset [expr {$partition_left - $core_left + 2.0}]
 
+# The M8 VSS straps line up with the partition's M8 VSS pins, so that
+# pdn_joins.tcl can join each pin eastwards to a top strap. The partition's
+# return current then reaches the VSS bumps beside it on M8 as well as down
+# its M9 straps.
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set vss_center ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ifu_predictor"} {
+    continue
+  }
+  set origin_y [ord::dbu_to_microns [lindex [$inst getOrigin] 1]]
+  foreach mpin [[[$inst getMaster] findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M8"} {
+        set vss_center [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2000.0}]
+        break
+      }
+    }
+    if {$vss_center ne ""} {
+      break
+    }
+  }
+}
+if {$vss_center eq ""} {
+  error "pdn.tcl: no M8 VSS pin on the partition"
+}
+set m8_offset [expr {fmod($vss_center - $core_bottom, 5.4)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -32,8 +60,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 # M8 and M9 carry no signals, so their straps take the layers' 2 um maximum
 # width at half the M7 pitch. At 1.6 um every 10.8 um, the loop buffer's
 # corner dropped 8.5% with the bump sites as sources.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0 \
-  -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset $m8_offset \
+  -nets {VSS VDD}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset $top_offset \
   -nets {VDD VSS}
 

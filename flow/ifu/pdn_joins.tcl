@@ -37,6 +37,60 @@ foreach upper [m9_straps $vss] {
   }
 }
 
+# VSS on M8: each of the partition's M8 VSS pins is joined at its east end
+# to the top's M8 VSS strap on the same centre line, which pdn.tcl lines up,
+# so that the partition's return current reaches the VSS bumps east of it.
+set m8 [$tech findLayer M8]
+set m8_straps {}
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+      lappend m8_straps $box
+    }
+  }
+}
+set partition_inst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifu_predictor"} {
+    set partition_inst $inst
+  }
+}
+if {[$partition_inst getOrient] ne "R0"} {
+  error "pdn_joins.tcl: the partition is placed [$partition_inst getOrient], not R0"
+}
+lassign [$partition_inst getOrigin] origin_x origin_y
+set m8_joins 0
+set m8_pins 0
+foreach mpin [[[$partition_inst getMaster] findMTerm VSS] getMPins] {
+  foreach geometry [$mpin getGeometry] {
+    if {[[$geometry getTechLayer] getName] ne "M8"} {
+      continue
+    }
+    incr m8_pins
+    set pin_x1 [expr {$origin_x + [$geometry xMax]}]
+    set pin_y0 [expr {$origin_y + [$geometry yMin]}]
+    set pin_y1 [expr {$origin_y + [$geometry yMax]}]
+    set center [expr {($pin_y0 + $pin_y1) / 2}]
+    set nearest ""
+    foreach strap $m8_straps {
+      if {abs(([$strap yMin] + [$strap yMax]) / 2 - $center) > 5 || [$strap xMin] < $pin_x1} {
+        continue
+      }
+      if {$nearest eq "" || [$strap xMin] < [$nearest xMin]} {
+        set nearest $strap
+      }
+    }
+    if {$nearest ne ""} {
+      odb::dbSBox_create $vss_wire $m8 $pin_x1 $pin_y0 [$nearest xMin] $pin_y1 STRIPE
+      incr m8_joins
+    }
+  }
+}
+if {$m8_joins != $m8_pins} {
+  error "pdn_joins.tcl: $m8_joins of $m8_pins M8 VSS pins of the partition joined"
+}
+puts "Partition supply: $m8_joins M8 VSS joins"
+
 # VDD_PRED: its M9 straps are the block's pins for that rail.
 set vdd_pred [$block findNet VDD_PRED]
 $vdd_pred setSpecial

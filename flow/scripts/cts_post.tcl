@@ -4,6 +4,113 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
+# ungated register tree
+# The tree builder puts a chain of delay buffers (delaybuf_*) ahead of the
+# ungated register tree to meet the hardened block's insertion delay. In
+# run 13 that tree was clocked 34 ps after the mean of the gated branches at
+# this stage and 48 ps after them once routed, since it spans the die and
+# routing adds more to it, and its registers launched the worst setup path of
+# the top. Buffers are taken out of the chain until it lands within half a
+# buffer of the gated branches' mean, with the 12 ps that routing added
+# counted in.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set tree_pins {}
+set tree_arrivals {}
+set gated_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set arrival [late_arrival $pin]
+  if {$net eq "" || $arrival eq ""} {
+    continue
+  }
+  set net_name [get_name $net]
+  if {[string match *_clk_regs $net_name]} {
+    lappend tree_pins $pin
+    lappend tree_arrivals $arrival
+  } elseif {[regexp {_clk_\w+$|\.\w+_clk$} $net_name]} {
+    lappend gated_arrivals $arrival
+  }
+}
+
+# the chain, from the register tree's root buffer up to the port
+set chain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_regs_0_} [$inst getName]]} {
+    set driver $inst
+    break
+  }
+}
+set delaybuf_ps 26.0
+if {[llength $tree_arrivals] > 0 && [llength $gated_arrivals] > 0 && [info exists driver]} {
+  set net [[$driver findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![string match delaybuf_* [$source getName]]} {
+      break
+    }
+    lappend chain $source
+    set net [[$source findITerm A] getNet]
+  }
+  set late [expr {[mean $tree_arrivals] - [mean $gated_arrivals]}]
+  if {[llength $chain] > 1} {
+    set first [late_arrival [get_pins [[lindex $chain end] getName]/A]]
+    set last [late_arrival [get_pins [[lindex $chain 0] getName]/Y]]
+    set delaybuf_ps [expr {($last - $first) / [llength $chain]}]
+  }
+  set remove [expr {int(floor(($late + 12.0) / $delaybuf_ps + 0.5))}]
+  set remove [expr {max(0, min($remove, [llength $chain]))}]
+  puts [format "Register tree: %.1f ps after the gated branches' mean, %d delay buffers of %.1f ps, %d taken out" \
+    $late [llength $chain] $delaybuf_ps $remove]
+  foreach buffer [lrange $chain 0 [expr {$remove - 1}]] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  if {$remove > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set tree_arrivals [lmap pin $tree_pins {late_arrival $pin}]
+    puts [format "Register tree: now %.1f ps against the gated branches' %.1f ps" \
+      [mean $tree_arrivals] [mean $gated_arrivals]]
+  }
+} else {
+  puts "Register tree: no ungated register tree with delay buffers"
+}
+
 # register files
 # Each register file gets a clock buffer of its own beside its clock pins, fed
 # from two levels above the leaf buffer nearest to it. Its own wire up the
