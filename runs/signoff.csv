@@ -19,15 +19,15 @@ ifu,wire_length_um,309819
 ifu_predictor,bench_taken_branch_bubbles,1
 ifu_predictor,bench_workload_end_ns,13830
 ifu_predictor,bench_workload_start_ns,8380
-ifu_predictor,cell_area_um2,729.117
+ifu_predictor,cell_area_um2,727.892
 ifu_predictor,core_area_um2,3905.11
 ifu_predictor,die_area_um2,4180.38
 ifu_predictor,excepted_endpoints,0
 ifu_predictor,exceptions,2
-ifu_predictor,hold_slack_ns,0.008329
+ifu_predictor,hold_slack_ns,0.012947
 ifu_predictor,period_ns,1.176
-ifu_predictor,power_mw,32.8956
-ifu_predictor,setup_slack_ns,0.005777
+ifu_predictor,power_mw,32.9047
+ifu_predictor,setup_slack_ns,0.003554
 ifu_predictor,synth_cells,4860
 ifu_predictor,timed_endpoints,3680
-ifu_predictor,wire_length_um,34456.4
+ifu_predictor,wire_length_um,34842.7

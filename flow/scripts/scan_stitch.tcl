@@ -59,6 +59,17 @@ proc sort_by {axis insts} {
   return $sorted
 }
 
+# Registers with a synchronous reset, in the order given
+proc reset_flops {insts} {
+  set resets {}
+  foreach inst $insts {
+    if {[regexp {\$_SDFFE?_} [$inst getName]]} {
+      lappend resets $inst
+    }
+  }
+  return $resets
+}
+
 # The RTL ties the unstitched scan outputs low, possibly through a port
 # buffer. The chain's last QN takes over that net's driver pin.
 proc scan_out_pin {block chain} {
@@ -92,25 +103,52 @@ foreach entry $::env(IFU_SCAN_CHAINS) {
   }
   set members [sort_by 0 [dict get $flops $clock]]
   set per_chain [expr {int(ceil([llength $members] / double([llength $chains])))}]
-
+  set bands {}
   foreach chain $chains {
-    set band [lrange $members 0 [expr {$per_chain - 1}]]
+    lappend bands [lrange $members 0 [expr {$per_chain - 1}]]
     set members [lrange $members $per_chain end]
-    set band [sort_by 1 $band]
+  }
 
-    # The chain ends on its northernmost register with a synchronous reset
-    # (Yosys names it for its $_SDFF_ or $_SDFFE_ cell), so that scan_out is
-    # known once reset has been held for a cycle. A reset that waits for the
-    # enable ($_SDFFCE_) does not count.
-    set last -1
-    for {set i 0} {$i < [llength $band]} {incr i} {
-      if {[regexp {\$_SDFFE?_} [[lindex $band $i] getName]]} {
-        set last $i
+  # Each chain ends on a register with a synchronous reset (Yosys names it
+  # for its $_SDFF_ or $_SDFFE_ cell), so that scan_out is known once reset
+  # has been held for a cycle. A reset that waits for the enable ($_SDFFCE_)
+  # does not count. A band without one swaps a register with the band that
+  # holds the reset register nearest to it.
+  for {set b 0} {$b < [llength $bands]} {incr b} {
+    set band [lindex $bands $b]
+    if {[llength [reset_flops $band]] > 0} {
+      continue
+    }
+    set center [expr {([lindex [[lindex $band 0] getLocation] 0] + [lindex [[lindex $band end] getLocation] 0]) / 2}]
+    set best ""
+    for {set d 0} {$d < [llength $bands]} {incr d} {
+      set donors [reset_flops [lindex $bands $d]]
+      if {$d == $b || [llength $donors] < 2} {
+        continue
+      }
+      foreach flop $donors {
+        set distance [expr {abs([lindex [$flop getLocation] 0] - $center)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $d $flop]
+        }
       }
     }
-    if {$last < 0} {
-      error "scan_stitch.tcl: chain $chain has no register with a reset to end on"
+    if {$best eq ""} {
+      error "scan_stitch.tcl: no register with a reset for chain [lindex $chains $b]"
     }
+    lassign $best distance d flop
+    set donor [lindex $bands $d]
+    set given [lindex [sort_by 0 $band] [expr {$d < $b ? 0 : "end"}]]
+    set donor [lreplace $donor [lsearch -exact $donor $flop] [lsearch -exact $donor $flop] $given]
+    set band [lreplace $band [lsearch -exact $band $given] [lsearch -exact $band $given] $flop]
+    lset bands $d $donor
+    lset bands $b $band
+  }
+
+  foreach chain $chains band $bands {
+    set band [sort_by 1 $band]
+    set resets [reset_flops $band]
+    set last [lsearch -exact $band [lindex $resets end]]
     set band [concat [lreplace $band $last $last] [list [lindex $band $last]]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
