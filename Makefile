@@ -43,7 +43,7 @@ $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
 ifeq ($(LEVEL),ifu)
 synth floorplan place cts route final: views
 views:
-	$(MAKE) views LEVEL=ifu_predictor
+	$(MAKE) views LEVEL=ifu_predictor BUILD=$(CURDIR)/build/ifu_predictor
 else
 views: $(VIEW_STEP)
 	$(MAKE) view-files LEVEL=$(LEVEL) VIEW_STAGE=$(VIEW_STAGE)
@@ -91,7 +91,7 @@ ir:
 ifeq ($(LEVEL),ifu)
 ir: partition-ir
 partition-ir:
-	$(MAKE) ir LEVEL=ifu_predictor
+	$(MAKE) ir LEVEL=ifu_predictor BUILD=$(CURDIR)/build/ifu_predictor
 endif
 
 check:

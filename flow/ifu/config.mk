@@ -43,8 +43,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 # so repair aims 10% under it.
 export SLEW_MARGIN = 10
 
-# scan chains by clock
+# scan chains by clock, and within a chain by clock gate
 export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
+export IFU_SCAN_BY_GATE = 1
 
 # GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds

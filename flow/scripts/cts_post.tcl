@@ -111,6 +111,107 @@ if {[llength $tree_arrivals] > 0 && [llength $gated_arrivals] > 0 && [info exist
   puts "Register tree: no ungated register tree with delay buffers"
 }
 
+# chain order by leaf clock net
+# With IFU_SCAN_BY_GATE set, each chain is put in order again once the tree
+# is built, so that registers on one leaf net of the tree follow each other.
+# Leaves come in the order in which the chain first meets them, and the last
+# register, which has a reset, stays last. A shift path between two leaves
+# carries their skew, and the order from placement alone left 1,284 SI pins
+# behind hold buffers in the tree stage of run 15.
+proc scan_successors {net} {
+  set nets [list $net]
+  set flops {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+if {[info exists ::env(IFU_SCAN_BY_GATE)] && $::env(IFU_SCAN_BY_GATE)} {
+  set links_before 0
+  set links_after 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+      continue
+    }
+    set chain_flops {}
+    set next [scan_successors [$bterm getNet]]
+    while {[llength $next] == 1 && [llength $chain_flops] < 100000} {
+      lappend chain_flops [lindex $next 0]
+      set next [scan_successors [[[lindex $next 0] findITerm QN] getNet]]
+    }
+    if {[llength $next] > 1} {
+      error "cts_post.tcl: scan chain $chain branches after [llength $chain_flops] registers"
+    }
+    if {[llength $chain_flops] < 2} {
+      continue
+    }
+    set head_net [[[lindex $chain_flops 0] findITerm SI] getNet]
+
+    set leaves {}
+    foreach flop [lrange $chain_flops 0 end-1] {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $leaves] [list [lindex $chain_flops end]]]
+
+    set previous_leaf ""
+    foreach flop $chain_flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$leaf ne $previous_leaf} {
+        incr links_before
+      }
+      set previous_leaf $leaf
+    }
+    set previous_leaf ""
+    foreach flop $ordered {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$leaf ne $previous_leaf} {
+        incr links_after
+      }
+      set previous_leaf $leaf
+    }
+
+    set source $head_net
+    foreach flop $ordered {
+      set scan_in [$flop findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $source
+      set source [[$flop findITerm QN] getNet]
+    }
+  }
+
+  # buffers left with no load
+  set removed 1
+  set unloaded 0
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        incr unloaded
+      }
+    }
+  }
+  puts "Scan chains: $links_before leaf changes along the chains before, $links_after after, $unloaded unloaded buffers removed"
+}
+
 # register files
 # Each register file gets a clock buffer of its own beside its clock pins, fed
 # from two levels above the leaf buffer nearest to it. Its own wire up the

@@ -38,11 +38,34 @@ proc clock_root {iterm} {
   return ""
 }
 
-# scan flops by clock
+# The first clock gate behind a register, through buffers, or none
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# scan flops by clock, and the clock gate of each
 set flops {}
+set gate_of {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+    dict set gate_of $inst [clock_gate [$inst findITerm CLK]]
   }
 }
 
@@ -145,8 +168,19 @@ foreach entry $::env(IFU_SCAN_CHAINS) {
     lset bands $b $band
   }
 
+  # With IFU_SCAN_BY_GATE set, the registers behind one clock gate follow
+  # each other within a band, south to north, and the gates' groups follow in
+  # the order of their southernmost registers. The clock tree balances each
+  # gate's branch against the others only to tens of picoseconds, and a shift
+  # path between branches then needs hold buffers, so the chain crosses
+  # between branches as few times as it can.
+  set by_gate [expr {[info exists ::env(IFU_SCAN_BY_GATE)] && $::env(IFU_SCAN_BY_GATE)}]
   foreach chain $chains band $bands {
-    set band [sort_by 1 $band]
+    set groups {}
+    foreach flop [sort_by 1 $band] {
+      dict lappend groups [expr {$by_gate ? [dict get $gate_of $flop] : ""}] $flop
+    }
+    set band [concat {*}[dict values $groups]]
     set resets [reset_flops $band]
     set last [lsearch -exact $band [lindex $resets end]]
     set band [concat [lreplace $band $last $last] [list [lindex $band $last]]]
