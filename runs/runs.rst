@@ -231,3 +231,14 @@ of both levels, taps and macros over the top's core.
      - 52.0% flat
      - 48,271 standard cells
      - 7.4%
+   * - :doc:`14_partition_signoff_pass`
+     - ifu_predictor
+     - 6_final, whole sign-off, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,180 um2 die
+     - 5,659 standard cells
+     - not measured

@@ -157,6 +157,8 @@ module ifu_tb;
   int pred_reset_checked = 0;
   bit scramble = 0;
   block_t scramble_blocks[$];
+  bit hits_forbidden = 0;
+  int hits_checked = 0;
 
   // execute statistics
   int bundles_taken = 0;
@@ -744,6 +746,12 @@ module ifu_tb;
       end else begin
         if (model.active)
           model.check_bundle(seen, e);
+        if (hits_forbidden) begin
+          hits_checked++;
+          if (seen.pred[0] || seen.pred[2])
+            fail($sformatf("bundle at %h with taken %b btb_hit %b while the predictor's BIST may run",
+                           {seen.pc, 1'b0}, seen.pred[0], seen.pred[2]));
+        end
         if (pred_reset_flushed) begin
           pred_reset_checked++;
           if (seen.pred[0] || seen.pred[2] || seen.pred[33:21] != '0 || seen.pred[37:34] != '0)
@@ -1065,7 +1073,7 @@ module ifu_tb;
   endtask
 
   // March C- through the ring, then the result
-  task automatic run_bist(bit top, bit pred, bit status_visible = 1);
+  task automatic run_bist(bit top, bit pred, bit status_visible = 1, bit [3:0] pred_fail_map = '0);
     bit [31:0] status;
     bit [31:0] want;
     longint start_edge;
@@ -1113,8 +1121,8 @@ module ifu_tb;
     elapsed = clk_edges - start_edge;
     if (!busy_seen)
       fail("BIST busy never seen");
-    if (status[2] || status[5] || status[14:6] != '0)
-      fail($sformatf("BIST failed, status %h", status));
+    if (status[2] || status[10:6] != '0 || status[5] != (|pred_fail_map) || status[14:11] != pred_fail_map)
+      fail($sformatf("BIST status %h, expected predictor fail map %b", status, pred_fail_map));
     if (top && elapsed > 1500 + 120)
       fail($sformatf("top BIST took %0d cycles", elapsed));
     if (pred && elapsed > 2800 + 120)
@@ -1153,7 +1161,7 @@ module ifu_tb;
   endtask
 
   // stop the front end with a BIST in mid-traffic, then start it again at pc
-  task automatic bist_in_traffic(bit top, bit pred, pc_t restart);
+  task automatic bist_in_traffic(bit top, bit pred, pc_t restart, bit [3:0] pred_fail_map = '0);
     exec_on = 0;
     traffic_expected = 0;
     model.active = 0;
@@ -1161,7 +1169,7 @@ module ifu_tb;
     bist_window = 1;
     bist_start_edge = -1;
     fork
-      run_bist(top, pred);
+      run_bist(top, pred, 1, pred_fail_map);
       begin
         while (bist_start_edge < 0)
           @(posedge clk);
@@ -1320,17 +1328,82 @@ module ifu_tb;
     predictor_checks(start);
   endtask
 
-  // After the steady window: the return stack through deep calls, the
-  // predictor in reset, and the tables after BIST, all with junk on the
-  // execute fields that no valid bit or enable qualifies
+  // A stall held at the request cap leaves the PC with no lookup to make, so
+  // the predictor's gated clock must stay still at its macros.
+  task automatic check_stalled_clock();
+    int requests_then;
+    longint edges_then;
+    stall_forced = 1;
+    requests_then = -1;
+    while (requests_then != requests || wrong_path || update_queue.size() > 0) begin
+      requests_then = requests;
+      wait_clk(12);
+    end
+    edges_then = fakeregfile_128x64_hooks::clock_edges;
+    wait_clk(40);
+    if (fakeregfile_128x64_hooks::clock_edges != edges_then)
+      fail($sformatf("%0d predictor macro clock edges in 40 cycles with the front end stalled",
+                     fakeregfile_128x64_hooks::clock_edges - edges_then));
+    stall_forced = 0;
+  endtask
+
+  // Code in the top 4 KB of the address space has the tag of an all-ones BTB
+  // word, which two march elements read. A predictor BIST behind
+  // PRED_STATUS_ISO leaves fetch running there, and no bundle may be
+  // predicted from the BTB while it runs. Without training nothing hits
+  // before or after it either.
+  task automatic hidden_bist(pc_t high, pc_t resume);
+    train = 0;
+    reinforce = 0;
+    start_at(high);
+    run_bundles(100);
+    model.begin_change("predictor BIST behind PRED_STATUS_ISO");
+    ring_write(REG_CTRL, CTRL_LB_ENABLE | CTRL_STATUS_ISO, CTRL_LB_ENABLE | CTRL_STATUS_ISO);
+    hits_checked = 0;
+    hits_forbidden = 1;
+    run_bist(0, 1, 0);
+    hits_forbidden = 0;
+    ring_write(REG_CTRL, CTRL_LB_ENABLE, CTRL_LB_ENABLE);
+    wait_clk(8);
+    model.end_change();
+    if (hits_checked < 1000)
+      fail($sformatf("only %0d bundles checked while the hidden predictor BIST ran", hits_checked));
+    train = 1;
+    reinforce = 1;
+    start_at(resume);
+  endtask
+
+  // One bad read in each macro named: after the next write of zeros to row,
+  // the next read of row returns bit_index set. The march writes row 0 first
+  // and reads it first in its second element, so only that read can see the
+  // fault.
+  function automatic void plant_read_upsets(string macros[$], int row, int bit_index);
+    fakeregfile_128x64_hooks::upset_macros = macros;
+    fakeregfile_128x64_hooks::upset_row = row;
+    fakeregfile_128x64_hooks::upset_bit = bit_index;
+    fakeregfile_128x64_hooks::upset_reads = 0;
+    fakeregfile_128x64_hooks::upset_plan++;
+  endfunction
+
+  // After the steady window: the predictor's clock under a stall, the return
+  // stack through deep calls, the predictor in reset, a hidden BIST under
+  // fetch, and the tables and a bad read in the last BIST, all with junk on
+  // the execute fields that no valid bit or enable qualifies
   task automatic predictor_checks(pc_t start);
     pc_t chain;
+    pc_t high;
     int chain_checked;
     int chain_returns;
+    check_stalled_clock();
+
     // Filling sets that already hold two branch blocks costs whole blocks of
     // one-parcel padding, so the chain may share them and evict entries.
     builder.limit_sets = 0;
     chain = builder.caller(builder.call_chain(20));
+
+    // region() moves on by 2 to 37 blocks, so this code lies in the top 4 KB
+    builder.high_block = 27'h7ffff7e;
+    high = builder.straight(20);
     image.check();
     foreach (image.blocks[block])
       scramble_blocks.push_back(block);
@@ -1372,8 +1445,15 @@ module ifu_tb;
     reinforce = 1;
     run_bundles(300);
 
-    // both engines in traffic; nothing trained before them may hit after
-    bist_in_traffic(1, 1, start);
+    hidden_bist(high, start);
+    run_bundles(300);
+
+    // both engines in traffic, with one bad read of gshare macro 0 and one of
+    // BTB way 1; nothing trained before them may hit after
+    plant_read_upsets('{"g_gshare[0].", "g_btb[1]."}, 0, $urandom_range(63));
+    bist_in_traffic(1, 1, start, 4'b1001);
+    if (fakeregfile_128x64_hooks::upset_reads != 2)
+      fail($sformatf("%0d of the 2 planted read upsets applied", fakeregfile_128x64_hooks::upset_reads));
     run_bundles(600);
   endtask
 
