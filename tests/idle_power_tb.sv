@@ -55,16 +55,18 @@ module idle_power_tb;
     workload_end = $realtime;
     stop_here("workload_end");
 
-    // Stall. The workload run goes on to its predictor checks here, so
-    // execute is stopped and its pending redirect, updates and field junk
-    // are dropped to keep every input but the stall quiet.
-    bench.stall_forced = 1;
-    bench.stall_percent = 0;
-    bench.delay_percent = 0;
-    bench.exec_on = 0;
-    bench.scramble = 0;
-    bench.test_redirect_request = 0;
-    bench.wrong_path = 0;
+    // Stall. The workload run goes on to its predictor checks here, which
+    // set these fields again, so they are forced. Execute is stopped, and
+    // its pending redirect, updates and field junk are dropped to keep every
+    // input but the stall quiet. A redirect that the checks then ask for is
+    // never sent, so they wait for bundles until the run ends.
+    force bench.stall_forced = 1;
+    force bench.stall_percent = 0;
+    force bench.delay_percent = 0;
+    force bench.exec_on = 0;
+    force bench.scramble = 0;
+    force bench.test_redirect_request = 0;
+    force bench.wrong_path = 0;
     bench.update_queue.delete();
 
     // stalled window, as long as the workload window
