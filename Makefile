@@ -39,11 +39,16 @@ $(VIEWS): $(RESULTS)/$(VIEW_STAGE).odb
 	    VIEW_STAGE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-# The top reads the partition as a macro, so its views come first.
+# The top reads the partition as a macro, so its views come first. Once they
+# exist the partition is left alone: its final stage merges the GDS again
+# each time it is called, and sign-off's levels check then finds a GDS that
+# the partition's own run has not judged. Remove build/ifu_predictor to
+# rebuild it.
+PARTITION_VIEWS = $(CURDIR)/build/ifu_predictor/views/ifu_predictor_typical.lib
 ifeq ($(LEVEL),ifu)
 synth floorplan place cts route final: views
 views:
-	$(MAKE) views LEVEL=ifu_predictor BUILD=$(CURDIR)/build/ifu_predictor
+	test -f $(PARTITION_VIEWS) || $(MAKE) views LEVEL=ifu_predictor BUILD=$(CURDIR)/build/ifu_predictor
 else
 views: $(VIEW_STEP)
 	$(MAKE) view-files LEVEL=$(LEVEL) VIEW_STAGE=$(VIEW_STAGE)

@@ -242,3 +242,25 @@ of both levels, taps and macros over the top's core.
      - 4,180 um2 die
      - 5,659 standard cells
      - not measured
+   * - :doc:`15_top_register_tree_m8_joins`
+     - ifu
+     - 6_final, whole sign-off
+     - -25.8
+     - -0.32
+     - not recorded
+     - 0
+     - 0
+     - not measured
+     - 42,760 placed
+     - not measured
+   * - :doc:`16_top_leaf_order_signoff`
+     - ifu
+     - 6_final, whole sign-off
+     - -26.9
+     - -0.22
+     - +3.7
+     - 0
+     - 0
+     - 49.3% flat
+     - see record
+     - 9.2%

@@ -3,19 +3,19 @@ ifu,bench_bundles_per_cycle,1
 ifu,bench_taken_branch_bubbles,1
 ifu,bench_workload_end_ns,13830
 ifu,bench_workload_start_ns,8380
-ifu,cell_area_um2,6297.31
+ifu,cell_area_um2,5801.24
 ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
 ifu,excepted_endpoints,150
 ifu,exceptions,11
-ifu,hold_slack_ns,0.005501
+ifu,hold_slack_ns,0.003703
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,82.7103
-ifu,setup_slack_ns,-0.032711
-ifu,synth_cells,35923
-ifu,timed_endpoints,37497
-ifu,wire_length_um,309819
+ifu,power_mw,49.3762
+ifu,setup_slack_ns,-0.026896
+ifu,synth_cells,35932
+ifu,timed_endpoints,37493
+ifu,wire_length_um,295710
 ifu_predictor,bench_taken_branch_bubbles,1
 ifu_predictor,bench_workload_end_ns,13830
 ifu_predictor,bench_workload_start_ns,8380

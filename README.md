@@ -10,20 +10,20 @@ files (gshare table and a two-way BTB).
 
 ![Final top level](doc/images/ifu_final.png)
 
-The picture is the routed top of run 13 (runs/): the predictor partition in
+The picture is the routed top of run 16 (runs/): the predictor partition in
 the north-west, the loop-buffer macros along the north edge, and the issue
 logic toward the south edge.
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run. The partition passes every check but its static IR drop
-(0.74% against 0.6%, run 09). The top passes every check but setup at SS
-(-32.7 ps), slew at FF (0.6 ps over on three pins), static IR (VDD 1.88%,
-VSS 5.33% against 1.8%), and, in the project's own checks, scan shift,
-four-state, isolation, flat timing, idle power and final utilization
-(run 13). The causes are in
-runs/13_top_route_signoff.rst. Every open item stands in `signoff/pending`,
-and only SIGNOFF PASS at both levels is a sign-off. The RTL is not frozen:
-run 13 calls for a reset on the last register of scan chain 1.
+**Status: not signed off.** The partition is signed off (SIGNOFF PASS, run
+14). The top is routed to GDS and has had a whole sign-off run (run 16). It
+passes every check but setup at SS (-26.9 ps on 15 endpoints) and static IR
+(VDD 1.91%, VSS 3.47% against 1.8%). Of the project's own checks, only flat
+timing fails, on the same setup paths. The causes are in
+runs/16_top_leaf_order_signoff.rst. Every open item stands in
+`signoff/pending`, and only SIGNOFF PASS at both levels is a sign-off.
+
+**RTL freeze:** the RTL is frozen at commit 0cfad85, the last commit that
+changed rtl/. Later changes are to the flow, the testbench and the checks.
 
 ## Targets
 
@@ -35,21 +35,21 @@ Liberty views and are estimates.
 | --- | --- | --- | --- |
 | Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream |
 | Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 00, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | runs 00, 13 |
-| Mutants caught in the partition's draw | 85%, 70% | 28 of 30, 18 of 20 | run 09 |
-| Line and branch coverage | 90% | passes | runs 00, 13 |
-| Setup at SS, routed, every mode | 0 | partition +5.8 ps; top -32.7 ps | runs 10, 13 |
-| Hold at FF, routed, every mode | 0 | partition +8.3 ps; top +5.5 ps | runs 10, 13 |
-| SLVT share of standard cells | at most 32% | top 7.4%, partition 25.4%, both 9.3% (final) | run 13 |
-| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.88%, VSS 5.33%; partition 0.74% | runs 09, 13 |
-| Idle standard-cell power | at most 15% of full load | 22.6% (top 15.6%, partition 78.7%) | run 13, own script |
-| Flat timing of both levels, every mode | 0 | setup -33 ps at SS, hold +4 ps at FF | run 13, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL passes; final netlists: scan_out[1] unknown 11 cycles | run 13 |
-| Isolation simulation, 10,000 cycles | no unknown output | final netlists: scan_out unknown in 45 cycles, nothing else | run 13 |
-| Scan shift through every chain | every bit | chains 6 and 7 fail (clamp enables on chains) | run 13 |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 52.0% final | run 13 |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,929 and 4,864 | run 07 |
-| Standard cells, final | | 48,271 and 5,667, with 9 register files | runs 09, 13 |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (one redundant guard undecided) | run 16 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 14, new bench |
+| Line and branch coverage | 90% | passes | runs 14, 16 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top -26.9 ps | runs 14, 16 |
+| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +3.7 ps | runs 14, 16 |
+| SLVT share of standard cells | at most 32% | top 9.2%, partition 20.7%, both 10.5% (final) | run 16, own script |
+| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.91%, VSS 3.47%; partition 0.39% | runs 14, 16 |
+| Idle standard-cell power | at most 15% of full load | 14.1% (2.50 against 17.67 mW) | run 16, own script |
+| Flat timing of both levels, every mode | 0 | setup -30 ps at SS, hold +4 ps at FF | run 16, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 16, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes, 8,742 bundles | run 16, own script |
+| Scan shift through every chain | every bit | passes, six chains | run 16, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 49.3% final | run 16, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | runs 14, 16 |
+| Standard cells, final | | 42,760 and 5,659, with 9 register files | runs 14, 16 |
 
 ## Using it
 
@@ -81,7 +81,10 @@ Other targets:
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
 
 `make eco` (a hold ECO on the routed database) stopped in detailed routing on
-its first trial (run 13), so it is not part of `make signoff`.
+its first trial (run 13), so it is not part of `make signoff`, and no ECO stage
+is. `make signoff` has not yet been run in one piece from a clean checkout.
+Runs 14 and 16 were built stage by stage with the same files, and CI's steps
+were run from a fresh clone.
 
 Results go to `build/`, which is not committed.
 
