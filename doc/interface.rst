@@ -511,6 +511,13 @@ redirect is not yet seen by it. Execute must send an update at least one cycle
 ahead of a redirect that relies on it, such as the removal after a bad cut. Counters and entries are written through
 the SRAMs' bit masks, so an update needs no read.
 
+A block whose request waits at the in-flight limit is looked up again only
+after something that can change its result: an accepted request or a
+redirect (which move the history), an update, or a BIST. Otherwise the tables
+are not read and the predictor's clock gate stays closed, which keeps the
+idle power of a stalled front end low. The prediction is the same as if the
+block were looked up every cycle.
+
 With PRED_ISO set the clamps give no hit, so fetch predicts not-taken, and the
 loop buffer still works.
 
