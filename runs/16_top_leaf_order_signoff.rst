@@ -21,6 +21,17 @@ final stage was run again from ``6_1_fill.odb``.
 Results
 -------
 
+The recorded whole run (``signoff run signoff/ifu.toml --record``) ends:
+
+.. code-block:: text
+
+   OPEN  slack        61 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  ir           1 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir, slack
+
+
 .. list-table::
    :header-rows: 1
 

@@ -262,5 +262,5 @@ of both levels, taps and macros over the top's core.
      - 0
      - 0
      - 49.3% flat
-     - see record
+     - 41,528 standard cells
      - 9.2%

@@ -49,7 +49,7 @@ Liberty views and are estimates.
 | Scan shift through every chain | every bit | passes, six chains | run 16, own script |
 | Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 49.3% final | run 16, own script |
 | Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | runs 14, 16 |
-| Standard cells, final | | 42,760 and 5,659, with 9 register files | runs 14, 16 |
+| Standard cells, final | | 41,528 and 5,659, with 9 register files | runs 14, 16 |
 
 ## Using it
 
