@@ -1,12 +1,13 @@
 Runs
 ====
 
-Timing is at SS with placement parasitics. Hold is at FF. Clock-tree rows are
-after the repair in the tree stage, read again from the database with the
-report script. Figures through the register files rest on their typical-only
-view and are estimates. No run has reached global routing, so overflow and
-DRC counts are not available yet. Utilization at the top is flat: the cells
-of both levels, taps and macros over the top's core.
+Setup is at SS and hold at FF. Rows at placement or the tree stage use
+placement parasitics, and clock-tree rows are after the repair in the tree
+stage, read again from the database with the report script. Rows at 6_final
+come from sign-off's whole run on the routed database, with its extracted
+parasitics and DRC. Figures through the register files rest on their
+typical-only view and are estimates. Utilization at the top is flat: the
+cells of both levels, taps and macros over the top's core.
 
 .. list-table::
    :header-rows: 1
