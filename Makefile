@@ -22,7 +22,7 @@ THREADS_ifu = 8
 THREADS_ifu_predictor = 4
 THREADS = $(THREADS_$(LEVEL))
 
-.PHONY: synth floorplan place cts route final eco views view-files handoff signoff report ir partition-ir check image clean ci
+.PHONY: synth floorplan place cts route final views view-files handoff signoff report ir partition-ir check image clean ci
 
 # One session a corner, from the routed level. Views from the partition's
 # clock tree let the top start early, but their clock latency differs from
@@ -72,15 +72,9 @@ route:
 final:
 	$(ORFS) finish
 
-# hold ECO on the routed database, then the final stage of the eco variant
-ECO_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/eco
-eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(CURDIR)/flow/scripts/eco_hold.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold
-	rm -rf $(BUILD)/objects/asap7/$(LEVEL)/eco
-	cp -r $(BUILD)/objects/asap7/$(LEVEL)/base $(BUILD)/objects/asap7/$(LEVEL)/eco
-	$(ORFS) FLOW_VARIANT=eco do-finish
-	$(ORFS) FLOW_VARIANT=eco do-gds
+# The setup ECO is a stage of its own inside the final stage: final_report.tcl
+# runs flow/scripts/eco_vt.tcl on the routed, filled database of a level that
+# sets IFU_ECO_SETUP_MARGIN, ahead of the final database, netlist and GDS.
 
 # worst paths by clock and loop, latencies, Vt share
 REPORT_STAGE ?= 4_cts
@@ -130,10 +124,12 @@ handoff:
 # project's own checks; a failing step does not stop the rest
 OWN_CHECKS = check-four-state check-isolation check-scan-shift check-slvt check-bumps \
   check-utilization check-upf check-flat-timing check-idle-power
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
-	signoff run signoff/ifu_predictor.toml --out build/signoff/ifu_predictor || status=1; \
-	signoff run signoff/ifu.toml --out build/signoff/ifu || status=1; \
+	signoff run signoff/ifu_predictor.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ifu_predictor || status=1; \
+	signoff run signoff/ifu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ifu || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

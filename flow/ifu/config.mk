@@ -47,5 +47,11 @@ export SLEW_MARGIN = 10
 export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
 export IFU_SCAN_BY_GATE = 1
 
+# setup ECO in the final stage (flow/scripts/eco_vt.tcl): SLVT twins on the
+# worst paths to endpoints under 10 ps at SS, none that leaves a fast-corner
+# hold path under 5 ps
+export IFU_ECO_SETUP_MARGIN = 10
+export IFU_ECO_HOLD_MARGIN = 5
+
 # GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds

@@ -62,3 +62,8 @@ foreach net [$block getNets] {
   }
 }
 puts "Upper grid: $slivers sliver vias taken out"
+
+# setup ECO by threshold-voltage swaps, where the level asks for it
+if {[info exists ::env(IFU_ECO_SETUP_MARGIN)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_vt.tcl
+}
