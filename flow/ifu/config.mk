@@ -49,8 +49,12 @@ export IFU_SCAN_BY_GATE = 1
 
 # setup ECO in the final stage (flow/scripts/eco_vt.tcl): SLVT twins on the
 # worst paths to endpoints under 10 ps at SS, none that leaves a fast-corner
-# hold path under 5 ps
+# hold path under 5 ps. Paths into the partition take 45 ps: on run 16's
+# database the partition's timing view gave ic_req_ready to the gshare
+# table's read address +27.1 ps, and flat timing of both levels -12.0 ps
+# after the first ECO.
 export IFU_ECO_SETUP_MARGIN = 10
+export IFU_ECO_BOUNDARY_MARGIN = 45
 export IFU_ECO_HOLD_MARGIN = 5
 
 # GDS merge

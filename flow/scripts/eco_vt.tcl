@@ -1,18 +1,31 @@
 # Setup ECO on the routed, filled database: threshold-voltage swaps
 
-# Sourced by final_report.tcl, ahead of the final database, netlist and GDS,
-# when the level sets IFU_ECO_SETUP_MARGIN (ps). Cells on the worst path to
-# each endpoint under that margin at the slow corner take their SLVT twin.
-# In the kit's LEFs a twin differs from its RVT or LVT cell only in the
-# threshold-voltage layer, so no cell moves, no pin changes and no wire is
-# touched: the GDS merge picks up the new cells. A swap is undone when the
-# cell then drives a fast-corner hold path under IFU_ECO_HOLD_MARGIN (ps),
-# and a cell already under that margin plus ten picoseconds is left alone.
-# Clock-tree cells and macros are never swapped.
+# The final stage (final_report.tcl) runs this script in an OpenROAD process
+# of its own, when the level sets IFU_ECO_SETUP_MARGIN (ps), and applies the
+# swaps that it writes to the database ahead of the final database, netlist
+# and GDS. Extraction orders the routed wires again, which moves a few stubs
+# of a few nanometres into a form that the GDS merge drops, so the final
+# stage's own database is never extracted before it is written.
+#
+# Cells on the worst path to each endpoint under the margin at the slow
+# corner take their SLVT twin. A path into the partition takes the wider
+# IFU_ECO_BOUNDARY_MARGIN, since flat timing of both levels reads such paths
+# worse than the partition's timing view does. In the kit's LEFs a twin
+# differs from its RVT or LVT cell only in the threshold-voltage layer, so no
+# cell moves, no pin changes and no wire is touched: the GDS merge picks up
+# the new cells. A swap is undone when the cell then drives a fast-corner
+# hold path under IFU_ECO_HOLD_MARGIN (ps), and a cell already under that
+# margin plus ten picoseconds is left alone. Clock-tree cells and macros are
+# never swapped.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 
 set ::eco_vt_setup_margin $::env(IFU_ECO_SETUP_MARGIN)
+set ::eco_vt_boundary_margin $::env(IFU_ECO_BOUNDARY_MARGIN)
 set ::eco_vt_hold_margin $::env(IFU_ECO_HOLD_MARGIN)
 set ::eco_vt_rounds [expr {[info exists ::env(IFU_ECO_ROUNDS)] ? $::env(IFU_ECO_ROUNDS) : 6}]
+set ::eco_vt_partition u_predictor
 
 # timing on the routed wires
 # One extraction is read for each corner, as sign-off reads its own.
@@ -24,6 +37,7 @@ write_spef $::eco_vt_spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::eco_vt_spef
 }
+file delete $::eco_vt_spef
 
 proc ::eco_vt_twin {master} {
   if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> base]} {
@@ -61,13 +75,29 @@ proc ::eco_vt_worst {kind} {
   return [get_property $path slack]
 }
 
+# a path that ends at a pin of the partition
+proc ::eco_vt_boundary {path} {
+  return [string match "$::eco_vt_partition/*" [get_full_name [get_property $path endpoint]]]
+}
+
+# the worst slack of the paths into the partition, in ps
+proc ::eco_vt_boundary_worst {} {
+  set pins [get_pins $::eco_vt_partition/* -filter "direction == input"]
+  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 \
+    -sort_by_slack -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return "none"
+  }
+  return [format %.1f [get_property $path slack]]
+}
+
 proc ::eco_vt_report {label} {
   set setup [::eco_vt_worst max]
   set hold [::eco_vt_worst min]
   set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]]
-  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d setup endpoints under 0" \
-    $label $setup $hold $failing]
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d setup endpoints under 0, into the partition %s ps" \
+    $label $setup $hold $failing [::eco_vt_boundary_worst]]
 }
 
 ::eco_vt_report "before"
@@ -75,8 +105,16 @@ set ::eco_vt_swapped {}
 set ::eco_vt_undone 0
 set ::eco_vt_skipped 0
 for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $::eco_vt_setup_margin]
+  set widest [expr {max($::eco_vt_setup_margin, $::eco_vt_boundary_margin)}]
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $widest] {
+    if {[get_property $path slack] < $::eco_vt_setup_margin
+        || ([::eco_vt_boundary $path]
+            && [get_property $path slack] < $::eco_vt_boundary_margin)} {
+      lappend paths $path
+    }
+  }
   # candidates on every path, each once
   set candidates {}
   foreach path $paths {
@@ -116,11 +154,12 @@ for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
       replace_cell $inst $master
       incr ::eco_vt_undone
     } else {
-      lappend ::eco_vt_swapped $name
+      lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master \
+        [get_property $inst ref_name]]
       incr kept
     }
   }
-  puts "ECO round $round: [llength $paths] endpoints under $::eco_vt_setup_margin ps,\
+  puts "ECO round $round: [llength $paths] endpoints under their margins,\
     [dict size $candidates] candidate cells, $kept swapped"
   ::eco_vt_report "after round $round"
   if {$kept == 0} {
@@ -129,6 +168,9 @@ for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
 }
 puts "ECO: [llength $::eco_vt_swapped] cells swapped to SLVT, $::eco_vt_undone undone for hold,\
   $::eco_vt_skipped left for hold"
-set stream [open [file join $::env(REPORTS_DIR) eco_vt_cells.txt] w]
-puts $stream [join $::eco_vt_swapped "\n"]
+# one line a swap: instance, old cell, new cell
+set stream [open $::env(IFU_ECO_SWAPS) w]
+foreach entry $::eco_vt_swapped {
+  puts $stream [join $entry " "]
+}
 close $stream

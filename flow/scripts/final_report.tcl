@@ -64,6 +64,33 @@ foreach net [$block getNets] {
 puts "Upper grid: $slivers sliver vias taken out"
 
 # setup ECO by threshold-voltage swaps, where the level asks for it
+# flow/scripts/eco_vt.tcl times the filled database in a process of its own
+# and lists its swaps. They are applied here, where nothing has been
+# extracted, so the routed wires are written as the router left them.
 if {[info exists ::env(IFU_ECO_SETUP_MARGIN)]} {
-  source $::env(PROJECT_DIR)/flow/scripts/eco_vt.tcl
+  set ::env(IFU_ECO_SWAPS) [file join $::env(REPORTS_DIR) eco_vt_swaps.txt]
+  file delete $::env(IFU_ECO_SWAPS)
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/scripts/eco_vt.tcl >@ stdout 2>@ stderr
+  set stream [open $::env(IFU_ECO_SWAPS)]
+  set swaps [split [string trim [read $stream]] "\n"]
+  close $stream
+  set db [ord::get_db]
+  set applied 0
+  foreach line $swaps {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "final_report.tcl: ECO swap of $name from $old does not match the database"
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      error "final_report.tcl: ECO swap of $name to $new failed"
+    }
+    incr applied
+  }
+  puts "ECO: $applied threshold-voltage swaps applied"
 }
