@@ -80,11 +80,11 @@ Other targets:
     make signoff                       # all of the above, both sign-off runs and the own checks
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
 
-`make eco` (a hold ECO on the routed database) stopped in detailed routing on
-its first trial (run 13), so it is not part of `make signoff`, and no ECO stage
-is. `make signoff` has not yet been run in one piece from a clean checkout.
-Runs 14 and 16 were built stage by stage with the same files, and CI's steps
-were run from a fresh clone.
+The final stage of the top includes a setup ECO (flow/scripts/eco_vt.tcl):
+cells on the worst paths take their SLVT twin, which has the same outline and
+pins, so nothing moves or reroutes. It runs inside `make final`, and so
+inside `make signoff`. The earlier hold ECO on the routed database stopped in
+detailed routing on its first trial (run 13) and was removed.
 
 Results go to `build/`, which is not committed.
 
