@@ -265,3 +265,14 @@ cells of both levels, taps and macros over the top's core.
      - 49.3% flat
      - 41,528 standard cells
      - 9.2%
+   * - :doc:`17_top_vt_eco_signoff`
+     - ifu
+     - 6_final, setup ECO, whole sign-off
+     - +4.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 49.3% flat
+     - 41,528 standard cells
+     - 9.6%

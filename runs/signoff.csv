@@ -11,8 +11,8 @@ ifu,exceptions,11
 ifu,hold_slack_ns,0.003703
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,82.2809
-ifu,setup_slack_ns,-0.026896
+ifu,power_mw,82.2963
+ifu,setup_slack_ns,0.004813
 ifu,synth_cells,35932
 ifu,timed_endpoints,37493
 ifu,wire_length_um,295710

@@ -10,15 +10,17 @@ files (gshare table and a two-way BTB).
 
 ![Final top level](doc/images/ifu_final.png)
 
-The picture is the routed top of run 16 (runs/): the predictor partition in
-the north-west, the loop-buffer macros along the north edge, and the issue
-logic toward the south edge.
+The picture is the routed top of run 16 (runs/), which run 17 changed only
+in the threshold voltage of 201 cells: the predictor partition in the
+north-west, the loop-buffer macros along the north edge, and the issue logic
+toward the south edge.
 
 **Status: not signed off.** The partition is signed off (SIGNOFF PASS, run
-14). The top is routed to GDS and has had a whole sign-off run (run 16). It
-passes every check but setup at SS (-26.9 ps on 15 endpoints) and static IR
-(VDD 1.91%, VSS 3.47% against 1.8%). Of the project's own checks, only flat
-timing fails, on the same setup paths. The causes are in
+14). The top is routed to GDS, and its whole sign-off run (run 17, with the
+setup ECO) passes 28 checks and is open on static IR alone (VDD 1.91%, VSS
+3.47% against 1.8%). Setup is +4.8 ps at SS and hold +3.7 ps at FF. Every
+one of the project's own checks passes on run 17's final netlists, flat
+timing of both levels included. The cause of the IR miss is in
 runs/16_top_leaf_order_signoff.rst. Every open item stands in
 `signoff/pending`, and only SIGNOFF PASS at both levels is a sign-off.
 
@@ -35,19 +37,19 @@ Liberty views and are estimates.
 | --- | --- | --- | --- |
 | Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream |
 | Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 00, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (one redundant guard undecided) | run 16 |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 (one more proved equivalent) | run 17 |
 | Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 14, new bench |
-| Line and branch coverage | 90% | passes | runs 14, 16 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top -26.9 ps | runs 14, 16 |
-| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +3.7 ps | runs 14, 16 |
-| SLVT share of standard cells | at most 32% | top 9.2%, partition 20.7%, both 10.5% (final) | run 16, own script |
-| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.91%, VSS 3.47%; partition 0.39% | runs 14, 16 |
-| Idle standard-cell power | at most 15% of full load | 14.1% (2.50 against 17.67 mW) | run 16, own script |
-| Flat timing of both levels, every mode | 0 | setup -30 ps at SS, hold +4 ps at FF | run 16, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 16, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes, 8,742 bundles | run 16, own script |
-| Scan shift through every chain | every bit | passes, six chains | run 16, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 49.3% final | run 16, own script |
+| Line and branch coverage | 90% | passes | runs 14, 17 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +4.8 ps (after the setup ECO; -26.9 ps before it) | runs 14, 17 |
+| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +3.7 ps | runs 14, 17 |
+| SLVT share of standard cells | at most 32% | top 9.6%, partition 20.7%, both 11.0% (final) | run 17, own script |
+| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.91%, VSS 3.47%; partition 0.39% | runs 14, 17 |
+| Idle standard-cell power | at most 15% of full load | 14.2% | run 17, own script |
+| Flat timing of both levels, every mode | 0 | setup +5 ps at SS, hold +4 ps at FF | run 17, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 17, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes, 8,742 bundles | run 17, own script |
+| Scan shift through every chain | every bit | passes, six chains | run 17, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 49.3% final | runs 16 and 17, own script |
 | Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | runs 14, 16 |
 | Standard cells, final | | 41,528 and 5,659, with 9 register files | runs 14, 16 |
 
