@@ -276,3 +276,14 @@ cells of both levels, taps and macros over the top's core.
      - 49.3% flat
      - 41,528 standard cells
      - 9.6%
+   * - :doc:`18_partition_widening_trial`
+     - ifu
+     - 3_place, early IR, partition 86.4 um wide
+     - not measured
+     - not measured
+     - (no routed clock tree)
+     - n/a
+     - n/a
+     - not measured
+     - not measured
+     - not measured
