@@ -287,3 +287,14 @@ cells of both levels, taps and macros over the top's core.
      - not measured
      - not measured
      - not measured
+   * - :doc:`19_make_signoff_clean_checkout`
+     - both
+     - make signoff from a clean checkout
+     - +4.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 49.3% flat
+     - 41,528 and 5,659 standard cells
+     - 9.6% and 20.7%

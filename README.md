@@ -15,8 +15,8 @@ in the threshold voltage of 201 cells: the predictor partition in the
 north-west, the loop-buffer macros along the north edge, and the issue logic
 toward the south edge.
 
-**Status: not signed off.** The partition is signed off (SIGNOFF PASS, run
-14). The top is routed to GDS, and its whole sign-off run (run 17, with the
+**Status: not signed off.** The partition is signed off (SIGNOFF PASS, runs
+14 and 19). The top is routed to GDS, and its whole sign-off run (run 17, with the
 setup ECO) passes 28 checks and is open on static IR alone (VDD 1.91%, VSS
 3.47% against 1.8%). Setup is +4.8 ps at SS and hold +3.7 ps at FF. Every
 one of the project's own checks passes on run 17's final netlists, flat
@@ -87,6 +87,13 @@ cells on the worst paths take their SLVT twin, which has the same outline and
 pins, so nothing moves or reroutes. It runs inside `make final`, and so
 inside `make signoff`. The earlier hold ECO on the routed database stopped in
 detailed routing on its first trial (run 13) and was removed.
+
+`make signoff` ran in one piece from a clean checkout of commit 1441e35 in
+2 h 15 min (run 19): the partition passed sign-off, the top was open on IR
+alone, apart from a record check against the setup slack that was recorded
+after that commit, and every one of the project's own checks passed. The
+top's routed database was the same as run 16's, and its figures the same as
+run 17's.
 
 Results go to `build/`, which is not committed.
 
