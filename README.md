@@ -16,13 +16,15 @@ north-west, the loop-buffer macros along the north edge, and the issue logic
 toward the south edge.
 
 **Status: not signed off.** The partition is signed off (SIGNOFF PASS, runs
-14 and 19). The top is routed to GDS, and its whole sign-off run (run 17, with the
-setup ECO) passes 28 checks and is open on static IR alone (VDD 1.91%, VSS
-3.47% against 1.8%). Setup is +4.8 ps at SS and hold +3.7 ps at FF. Every
-one of the project's own checks passes on run 17's final netlists, flat
-timing of both levels included. The cause of the IR miss is in
-runs/16_top_leaf_order_signoff.rst. Every open item stands in
-`signoff/pending`, and only SIGNOFF PASS at both levels is a sign-off.
+14 and 19). The top is routed to GDS, and its whole sign-off run (run 17,
+with the setup ECO and the flow files of commit 1441e35) passes 28 checks
+and is open on static IR alone (VDD 1.91%, VSS 3.47% against 1.8%). Setup
+is +4.8 ps at SS and hold +3.7 ps at FF. Every one of the project's own
+checks passes on run 17's final netlists, flat timing of both levels
+included. The IR miss and what was tried against it are in
+runs/16_top_leaf_order_signoff.rst, runs/18_partition_widening_trial.rst and
+the `ifu:ir` row of `signoff/pending`, which lists every open item. Only
+SIGNOFF PASS at both levels is a sign-off.
 
 **RTL freeze:** the RTL is frozen at commit 0cfad85, the last commit that
 changed rtl/. Later changes are to the flow, the testbench and the checks.
