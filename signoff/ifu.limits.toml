@@ -88,3 +88,10 @@ min = 1.0
 [[goal]]
 figure = "bench_taken_branch_bubbles"
 max = 1.0
+
+# outline at RTL freeze: 1.3:1 at 47% utilization of the synthesized cells of
+# both levels and the nine macros, 155.844 by 119.88 um (18,683 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 18590
+max = 18780
