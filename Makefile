@@ -22,7 +22,7 @@ THREADS_ifu = 8
 THREADS_ifu_predictor = 4
 THREADS = $(THREADS_$(LEVEL))
 
-.PHONY: synth floorplan place cts route final views view-files handoff signoff report ir partition-ir check image clean ci
+.PHONY: synth floorplan place cts route final views view-files handoff signoff report ir partition-ir check image floorplan-image clean ci
 
 # One session a corner, from the routed level. Views from the partition's
 # clock tree let the top start early, but their clock latency differs from
@@ -101,6 +101,11 @@ image:
 	mkdir -p $(BUILD)/images
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_DIR=$(BUILD)/images \
 	  openroad -gui -no_splash $(CURDIR)/flow/scripts/image.tcl
+
+# README picture: units coloured, supply and wiring hidden
+floorplan-image:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 1 -gui -no_splash -exit $(CURDIR)/flow/scripts/image_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

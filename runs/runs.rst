@@ -298,3 +298,14 @@ cells of both levels, taps and macros over the top's core.
      - 49.3% flat
      - 41,528 and 5,659 standard cells
      - 9.6% and 20.7%
+   * - :doc:`20_gds_repeatability`
+     - both
+     - GDS of run 19 against runs 14 and 17, XOR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same layout, 0 differing polygons
+     - n/a

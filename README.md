@@ -8,12 +8,17 @@ VDD with five 64x64 register files (loop buffer), and the hardened partition
 `ifu_predictor` on the switchable rail VDD_PRED with four 128x64 register
 files (gshare table and a two-way BTB).
 
-![Final top level](doc/images/ifu_final.png)
+![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 16 (runs/), which run 17 changed only
-in the threshold voltage of 201 cells: the predictor partition in the
-north-west, the loop-buffer macros along the north edge, and the issue logic
-toward the south edge.
+The picture is the routed top of run 17 with its power grid and wiring
+hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
+The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
+with its gshare and BTB register files, and the loop buffer's tag and data
+register files stand along the north edge. Each cell is coloured by the
+unit whose registers it feeds, so the borders between units are
+approximate. The prefetch queue lies below the loop buffer, the boundary
+tree in the middle, and the aligner and slot router toward the issue ports
+on the south edge, with fetch control west of them below the partition.
 
 **Status: not signed off.** The partition is signed off (SIGNOFF PASS, runs
 14 and 19). The top is routed to GDS, and its whole sign-off run (run 17,
