@@ -110,20 +110,15 @@ floorplan-image:
 clean:
 	rm -rf $(BUILD)
 
-# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF,
-# SDC, UPF and the bump assignment
-HANDOFF = $(CURDIR)/build/handoff
+# hand-off views of the routed levels with a manifest (flow/scripts/handoff.sh);
+# HANDOFF_TOP_RUN and HANDOFF_PARTITION_RUN give the run numbers
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_THREADS ?= 3
 handoff:
 	$(MAKE) final LEVEL=ifu
-	$(MAKE) view-files LEVEL=ifu
-	for level in ifu_predictor ifu; do \
-	  results=$(CURDIR)/build/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
-	  cp $(CURDIR)/build/$$level/views/* $(HANDOFF)/$$level/ && \
-	  cp $(CURDIR)/constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	cp upf/ifu.upf flow/ifu/bumps.csv $(HANDOFF)/ifu/
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_TOP_RUN=$(HANDOFF_TOP_RUN) HANDOFF_PARTITION_RUN=$(HANDOFF_PARTITION_RUN) \
+	  bash flow/scripts/handoff.sh $(HANDOFF)
 
 # every level from a clean checkout to GDS, both sign-off runs and the
 # project's own checks; a failing step does not stop the rest

@@ -80,7 +80,11 @@ if {$mode eq "func_pred_off"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The views for the core are written without a driver, because
+# write_timing_model would add the clock driver's delay to every arc.
+if {![info exists ::env(IFU_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets

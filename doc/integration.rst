@@ -2,45 +2,203 @@
 IFU integration
 =================
 
-The IFU is delivered as one hard block, ``ifu``, with the predictor partition
-``ifu_predictor`` already placed inside it on its own rail. This page lists
-what the core around it receives and what it must provide. Port behaviour is
-defined in the IFU interface, and port budgets and pin positions in the IFU
-plan.
+The IFU reaches the core as one hard block, ``ifu``, 155.844 by 119.88 um.
+The predictor partition ``ifu_predictor`` is already placed inside it, in
+the north-west corner (x 1.104 to 61.584 um, y 49.68 to 118.8 um), on its
+own switchable rail VDD_PRED. Everything else is on VDD, and VSS is common.
+Port behaviour is defined in the IFU interface.
 
 Views
 =====
 
-The Makefile builds every view below from a clean checkout.
+``make handoff`` writes the views into one folder (``build/handoff`` unless
+``HANDOFF`` names another) from the routed databases of both levels. The
+file ``manifest.tsv`` in that folder lists every file with its size, its
+SHA-256, the commit that was checked out when it was written and the run
+whose database it comes from. The run numbers are given to make as
+``HANDOFF_TOP_RUN`` and ``HANDOFF_PARTITION_RUN``. Without them the
+manifest names the date of each final database instead.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``ifu.gds``
      - Layout of ``ifu`` with ``ifu_predictor`` merged in
-   * - LEF
-     - Outline, signal pins, routing obstructions on M1 to M7, and the VDD,
-       VSS and VDD_PRED pins of the M8 and M9 mesh
-   * - Liberty
-     - Timing model of ``ifu``, one at SS (0.63 V, 100 C) and one at FF
-   * - Netlist
-     - Verilog of both levels, scan chains stitched
-   * - SPEF
-     - Extracted parasitics of both levels
-   * - SDC
-     - One file each for ``func_pred_on``, ``func_pred_off`` and
-       ``scan_shift``
-   * - UPF
-     - Domains PD_TOP and PD_PRED, supplies, power states ON and PRED_OFF,
-       isolation by the block's own clamps
-   * - Bump map
-     - Position and net of every supply bump
+   * - ``ifu.lef``
+     - Abstract: outline, signal pins, obstructions over the whole block
+       on M1 to M9, and the VDD, VSS and VDD_PRED pins on M9
+   * - ``ifu_SS.lib``, ``ifu_TT.lib``, ``ifu_FF.lib``
+     - Timing model of ``ifu`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - ``ifu.v``, ``ifu_predictor.v``
+     - Netlists of both levels, scan chains stitched. The top instantiates
+       the partition as ``u_predictor``
+   * - ``ifu_SS.spef`` and the rest, one a level and corner
+     - Extracted parasitics
+   * - ``ifu_func_pred_on.sdc`` and the rest, one a level and mode
+     - Constraints of each sign-off mode as plain SDC
+   * - ``ifu.upf``
+     - Power domains PD_TOP and PD_PRED, supplies, power states and the
+       isolation done by the block's own clamps
+   * - ``ifu_bumps.csv``
+     - Supply bump sites with their position and rail
+   * - ``ifu_pins.csv``
+     - Every signal pin with its direction, edge, layer and centre
 
-The SRAM macros have typical-only Liberty views, which we derate by 10%.
-Every arc of the timing model that passes through a macro is therefore an
-estimate.
+Each Liberty view is written in a session that loads only its own corner.
+The views model the function modes with ``scan_en`` left free and keep the
+arcs of the scan ports. Their clock pins carry the insertion delay of the
+block's tree as clock-tree-path arcs (``clk`` 235 to 314 ps at SS and 140
+to 214 ps at FF on run 17's database). The model's input pins have no
+driver, and the core's own driver and wire are added at the core level.
+
+The SDC files need no script of the project. Our constraints compute the
+port budgets from the built clock tree, and the hand-off writes the result
+as plain numbers. Each external delay refers to the clock pin of the one
+register whose arrival is nearest the mean at SS, TT and FF
+(``-reference_pin``). The SDC is therefore read with the netlists, because
+the Liberty view has no such pin. Read with the netlist and parasitics of run 17, the top's
+``func_pred_on`` file gives the same setup (+4.81 ps at SS) and hold
+(+3.70 ps at FF) as the block's sign-off.
+
+The three SPEF files of a level hold the same extraction, because the kit's
+extraction rules have a single corner.
+
+Pins
+====
+
+Core wires route around the block, because the abstract blocks every layer
+over it. Pins are placed by the flow within the edge of their interface, so the
+bits of a bus are spread along it and not in order. ``ifu_pins.csv`` has the
+position of every bit. The table gives the span of each group in run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+   * - North (y 119.838)
+     - ``ic_req_addr``
+     - M5
+     - x 63.9 to 85.8
+   * - North
+     - ``ic_req_valid``, ``ic_req_ready``, ``ic_rsp_valid``, ``ic_rsp_ready``
+     - M5
+     - x 69.1 to 74.0
+   * - North
+     - ``ic_rsp_error``
+     - M5
+     - x 90.3
+   * - North
+     - ``ic_rsp_data``
+     - M5
+     - x 107.2 to 152.2
+   * - South (y 0.042)
+     - ``iss_pred``, ``iss_loop_count``, ``iss_next_pc``
+     - M5
+     - x 23.5 to 75.7
+   * - South
+     - ``clk``, ``iss_stall``, ``rst_n``
+     - M5
+     - x 75.0, 75.1 and 80.8
+   * - South
+     - ``iss_pc``
+     - M5
+     - x 66.9 to 113.6
+   * - South
+     - ``iss_valid``, ``iss_fault``
+     - M5
+     - x 110.1 to 113.8
+   * - South
+     - ``iss_op``
+     - M5
+     - x 106.9 to 155.1
+   * - West (x 0.042), below the partition
+     - ``ex_redirect_*``, ``ex_update_*``, ``ex_loop_*``
+     - M4
+     - y 25.7 to 47.6
+   * - East (x 155.802)
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_out_valid``
+     - M4
+     - y 85.6 to 87.5
+   * - East
+     - ``ring_in_data``, ``ring_out_data``
+     - M4
+     - y 0.8 to 89.0
+   * - East
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - y 1.4 to 49.8
+
+Port budgets
+============
+
+The budgets are those of the IFU plan, section Port budgets, as the SDC
+states them. An input delay is the time after the clock edge at which the
+signal reaches the pin. An output delay is how long before the next edge
+the signal must be at the pin. Both count from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ic_req_ready``, ``ic_rsp_valid``, ``ic_rsp_data``, ``ic_rsp_error``
+     - ``clk``
+     - 530 ps
+     -
+   * - ``ic_req_valid``, ``ic_req_addr``, ``ic_rsp_ready``
+     - ``clk``
+     -
+     - 470 ps
+   * - ``iss_stall``
+     - ``clk``
+     - 590 ps
+     -
+   * - ``iss_valid``, ``iss_op``, ``iss_pc``, ``iss_next_pc``, ``iss_pred``,
+       ``iss_loop_count``, ``iss_fault``
+     - ``clk``
+     -
+     - 530 ps
+   * - ``ex_*``
+     - ``clk``
+     - 640 ps
+     -
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` except chain 5
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - constant in each mode (see Modes)
+     -
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+10 fF. The scan ports' 40% is 4 ns in scan shift and 470 ps in function.
+``rst_n`` and ``ring_rst_n`` need no timing relation to either clock at the
+pins.
+
+For example, ``ic_rsp_data`` launched by the cache at an edge must be at the
+IFU's pins 530 ps after that edge arrives at the IFU's own registers. That
+leaves the IFU 1,176 − 530 − 35 = 611 ps for predecode and the queue write.
+The core's tree must therefore bring ``clk`` to the cache's registers in
+step with the IFU's mean insertion delay, which the Liberty views carry.
 
 Clocks and resets
 =================
@@ -51,7 +209,8 @@ Clocks and resets
    * - Port
      - Provide
    * - ``clk``
-     - 850 MHz (1.176 ns) in function, 100 MHz in scan shift
+     - 850 MHz (1.176 ns) in function, 100 MHz in scan shift. Setup
+       uncertainty 35 ps and hold 8 ps are already in the SDC
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``
@@ -60,9 +219,44 @@ Clocks and resets
    * - ``ring_rst_n``
      - Low for at least 4 rising edges of ``ring_clk``
 
-Both resets may assert asynchronously. Each port takes its first transfer at
-the third rising edge of its clock after the reset rises. After ``rst_n`` the
-IFU stays idle until execute sends its first redirect.
+Both resets may be asserted asynchronously and are released through
+two-stage synchronizers inside the block. Each port takes its first
+transfer at the third rising edge of its clock after its reset rises. After
+``rst_n`` the IFU stays idle until execute sends its first redirect.
+``ring_rst_n`` sets both clamp enables again, so the predictor's outputs are
+clamped from the third ``clk`` edge after it.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case values
+     - Levels
+   * - ``func_pred_on`` (main)
+     - 1.176 ns
+     - 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+     - both
+   * - ``func_pred_off``
+     - 1.176 ns
+     - 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0, PRED_ISO and PRED_STATUS_ISO 1
+     - ``ifu``
+   * - ``scan_shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - both
+
+In ``func_pred_off`` the clamp enables are set on the inverted outputs of
+their synchronizer registers (``u_ring.u_control_sync.q[0]`` and ``q[1]``,
+case value 0), because those flops have only QN. No path through the
+partition is timed in that mode.
 
 Instruction cache
 =================
@@ -94,16 +288,33 @@ Execute must:
   ``ex_redirect_valid``, redirecting to the first bundle after the setup,
 * after a BAD_CUT bundle, remove the entry that made the cut with an update
   to ``cut_block`` (``ex_update_btb_en`` 1, ``ex_update_btb_valid`` 0, the
-  way from ``iss_pred``) and redirect to the bundle's ``iss_pc``.
+  way from ``iss_pred``) at least one cycle ahead of the redirect to the
+  bundle's ``iss_pc``.
 
 The ``cut_block`` field matters when the bundle crosses a block boundary,
 because the entry then belongs to a later block than ``iss_pc``.
+
+Ring access
+===========
+
+The ring node takes one access per ``ring_clk`` cycle. An access is
+``ring_in_valid`` with ``ring_in_data`` holding the write bit (40), the
+register address (39:32) and the write data (31:0). The answer comes with
+``ring_out_valid`` in the next cycle and carries the read data, or the
+register's new value after a write. The registers used below are CTRL
+(0x04), BIST_CTRL (0x08) and BIST_STATUS (0x0C), and their fields are in
+the IFU interface, section Ring node. CTRL resets to 0x0B, which sets
+PRED_ISO (bit 0), PRED_STATUS_ISO (bit 1) and LB_ENABLE (bit 3).
+
+A CTRL write reaches the ``clk`` domain within three ``clk`` edges, which is
+before its answer returns, so each step below may follow the previous
+step's answer.
 
 Predictor power
 ===============
 
 VDD_PRED is switched off-chip, and only the ring controls the clamps. The
-sequence below keeps LB_ENABLE set in CTRL (address 0x04).
+sequence keeps LB_ENABLE set, which is bit 3 of every CTRL value below.
 
 .. list-table::
    :header-rows: 1
@@ -123,38 +334,186 @@ sequence below keeps LB_ENABLE set in CTRL (address 0x04).
    * - 4
      -
      - Write BIST_CTRL 0x02 (START_PRED), poll BIST_STATUS until PRED_DONE
-       (bit 4), then read PRED_FAIL (bit 5)
+       (bit 4), read PRED_FAIL (bit 5), then write BIST_CTRL 0x00
    * - 5
      -
      - Write CTRL 0x08 (clear PRED_ISO)
 
-A CTRL write takes effect in the ``clk`` domain within three ``clk`` edges,
-before its ring response returns, so each step may follow the last one's
-response. START_PRED starts the engine on a change from 0 to 1, so BIST_CTRL must be
-written back to 0 before the next power-up. While the BIST runs fetch stops,
-and it resumes at the next redirect from execute. If PRED_FAIL is set, leave
-PRED_ISO set, and fetch carries on predicting not-taken.
+Two CTRL writes are at least one ``ring_clk`` cycle apart, which keeps
+PRED_RESET set for longer than the eight ``clk`` edges that the predictor's
+reset needs. The BIST leaves every table word at zero, so no prediction is
+made from the contents that the tables had at power-up. While it runs,
+fetch stops, and it resumes at the next redirect from execute. If PRED_FAIL
+is set, leave PRED_ISO set. Fetch then carries on predicting not-taken, and
+the loop buffer still works.
 
-Pins and bumps
-==============
+BIST
+====
+
+Each level has a March C- engine for its own register files, five at the
+top and four in the partition. An engine starts when its bit in BIST_CTRL
+changes from 0 to 1, and the bit must be written back to 0 before the next
+run.
+
+1. Write BIST_CTRL 0x01 for the top, 0x02 for the predictor or 0x03 for
+   both. The predictor's status is visible only with PRED_STATUS_ISO clear.
+2. Poll BIST_STATUS until TOP_DONE (bit 1) or PRED_DONE (bit 4) is set. A
+   run takes less than 1,500 ``clk`` cycles at the top and less than 2,800
+   in the predictor, about 3.3 us at 850 MHz.
+3. Read TOP_FAIL (bit 2) and PRED_FAIL (bit 5). Bits 10:6 name the failing
+   top macros (loop-buffer data 0 to 3, tags 4), and bits 14:11 the
+   failing predictor macros (gshare 0 and 1, BTB ways 0 and 1).
+4. Write BIST_CTRL 0x00.
+
+While an engine runs, fetch is stopped. The queue and pipeline are flushed,
+``iss_valid`` is low, and redirects, updates and loop setups are ignored.
+Every word is zero at the end, and the front end is idle until the next
+redirect.
+
+Supplies, bumps and IR drop
+===========================
+
+The supply bumps sit on a 50 um grid centred on the block, with 16 um pads.
+Row A is the south row and column 1 the west column. Both VDD_PRED sites lie
+inside the partition, and the sites beside it are VSS because VSS also
+returns the predictor's current.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - North
-     - Instruction cache
-   * - South
-     - Issue slots and ``iss_stall``, with ``clk`` and ``rst_n`` in the middle
-   * - West
-     - Execute, south of the predictor partition
-   * - East
-     - Ring, ``ring_clk``, ``ring_rst_n``, scan and test
+   * - Site
+     - x (um)
+     - y (um)
+     - Rail
+   * - A1
+     - 27.922
+     - 9.940
+     - VSS
+   * - A2
+     - 77.922
+     - 9.940
+     - VDD
+   * - A3
+     - 127.922
+     - 9.940
+     - VSS
+   * - B1
+     - 27.922
+     - 59.940
+     - VDD_PRED
+   * - B2
+     - 77.922
+     - 59.940
+     - VSS
+   * - B3
+     - 127.922
+     - 59.940
+     - VSS
+   * - C1
+     - 27.922
+     - 109.940
+     - VDD_PRED
+   * - C2
+     - 77.922
+     - 109.940
+     - VSS
+   * - C3
+     - 127.922
+     - 109.940
+     - VDD
 
-The supply bumps form a 3 by 3 array at 50 um pitch, centred on the block,
-on the rails VDD, VSS and VDD_PRED. The plan assigns two sites to VDD_PRED,
-both inside the predictor partition in the north-west, four to VSS and three
-to VDD. The bump map that the flow writes with the other views is the
-assignment of record, because the assignment is checked against IR drop on
-the placed block and may move.
+The block's static IR limit is 3% on each rail at 1.25 times the peak-load
+power, which is 2.4% at peak power. A cell in the partition sees the top's
+drop added to its own, so the 2.4% is shared between the levels. Drop is
+measured from ideal sources at the bump sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Share at peak power
+   * - ``ifu``
+     - VDD, VSS, VDD_PRED
+     - 1.8%
+   * - ``ifu_predictor``
+     - VDD_PRED, VSS
+     - 0.6%
+
+.. note::
+
+   Measured figures of run 17:
+   top VDD 1.91%, VSS 3.47%, VDD_PRED 0.17%; partition 0.39% (run 14).
+   Adding both levels, that leaves the chip 0.49 points of the 2.4% on VDD
+   and 1.84 points on VDD_PRED, and nothing on VSS, which is over by
+   1.46 points.
+
+Any drop in front of the bumps (package, bumps and the chip's own grid)
+comes out of what is left.
+
+Scan
+====
+
+The block has eight chains, split by clock and by supply. Scan shift runs
+both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The flops
+are SDFH cells with only a QN output, so each stage inverts, and the table
+gives whether each chain's output shows the shifted-in bit as it went in.
+The lengths are those of run 17's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Supply
+     - Flops
+     - Output
+   * - 0 to 3
+     - ``clk``
+     - VDD
+     - 1,134 each
+     - true
+   * - 4
+     - ``clk``
+     - VDD
+     - 1,133
+     - inverted
+   * - 5
+     - ``ring_clk``
+     - VDD
+     - 36
+     - true
+   * - 6
+     - ``clk``
+     - VDD_PRED
+     - 328
+     - true
+   * - 7
+     - ``clk``
+     - VDD_PRED
+     - 327
+     - inverted
+
+Reset synchronizers, the first stage of every synchronizer and the clamp
+enables with both of their synchronizer stages are on no chain. Chains 6 and
+7 run through the partition and leave through the PRED_ISO clamp, which
+resets to 1. Before those two chains can be observed, both resets are
+released and CTRL is written to 0x0A through the ring (PRED_ISO clear,
+PRED_STATUS_ISO and LB_ENABLE as at reset). PRED_ISO then holds through
+shift and capture. The other six chains need no ring access.
+
+Known limits
+============
+
+* The register files have typical-only Liberty views, which we derate by
+  10%. Every timing figure through them, including the arcs of the timing
+  model that pass through a macro, is an estimate.
+* The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
+  no layout for the nine macros.
+* The top is not signed off. Its sign-off (run 17) is open on static IR
+  alone, as the note above gives.
+* The margins left at sign-off are small: at the top +4.8 ps of setup at SS
+  and +3.7 ps of hold at FF (run 17), in the partition +3.6 ps of setup and
+  +12.9 ps of hold (run 14). They hold only with the port budgets above.
+* The Liberty views do not model ``func_pred_off`` on its own, and
+  ``test_mode`` has no arcs in them.
