@@ -69,6 +69,12 @@ scheme = "synchroniser"
 from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_q"]
 reason = "CTRL and BIST_CTRL bits reach clk, and BIST status reaches ring_clk, through two-stage synchronizers; each is a level that holds for many cycles of the receiving clock"
 
+# resets from random register contents; random initialisation is a run-time option
+[[extra_bench]]
+top = "ifu_tb"
+files = ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeregfile_64x64.sv", "tb/ifu_model.sv", "tb/ifu_programs.sv", "tb/ifu_tb.sv"]
+plusargs = ["+test=cold +order=together +verilator+rand+reset+2", "+test=cold +order=clk +verilator+rand+reset+2 +verilator+seed+2", "+test=cold +order=ring +verilator+rand+reset+2 +verilator+seed+3"]
+
 # the measured window of the workload run
 [power]
 from_ns = "workload_start_ns"

@@ -119,6 +119,8 @@ package ifu_model;
     longint accepted;
     bit pushed;
     bit [3:0] push_slot;
+    int buffer_read;
+    bit issued;
   } record_t;
 
   typedef struct packed {
@@ -431,6 +433,14 @@ package ifu_model;
     pc_t issue_pc;
     bit issue_at_record;
 
+    // Buffer fetches are numbered from the last flush in fetch order, which is
+    // also the order of the line reads. A bundle that is the first to need a
+    // fetch's line leaves that number here for the latency check, unless the
+    // bundle also needs a later fetch and so waits for that one instead.
+    int buffer_reads;
+    int first_uses[$];
+    int reads_behind_later;
+
     int checked;
     int unchecked;
     int errors;
@@ -447,6 +457,7 @@ package ifu_model;
     function new(ifu_program image);
       program_image = image;
       report_limit = 30;
+      reads_behind_later = 0;
       tables_known = 0;
       iso = 1;
       lb_enable = 1;
@@ -463,6 +474,8 @@ package ifu_model;
     // rst_n: the clk domain is cleared, the SRAMs keep their contents
     function void reset_clk_domain();
       records.delete();
+      buffer_reads = 0;
+      first_uses.delete();
       fetching = 0;
       blind = 0;
       issue_blind = 0;
@@ -532,6 +545,8 @@ package ifu_model;
     // checking resumes after a stretch the model did not follow (BIST)
     function void restart();
       records.delete();
+      buffer_reads = 0;
+      first_uses.delete();
       fetching = 0;
       blind = 0;
       issue_blind = 0;
@@ -826,6 +841,7 @@ package ifu_model;
         go_blind(why);
         return 0;
       end
+      r.buffer_read = buffer_reads++;
       records.push_back(r);
       return 1;
     endfunction
@@ -942,6 +958,8 @@ package ifu_model;
           ras_valid[records[i].push_slot] = 0;
       end
       records.delete();
+      buffer_reads = 0;
+      first_uses.delete();
       issue_blind = 0;
       issue_pc = redirect.pc;
       issue_at_record = 0;
@@ -1085,6 +1103,18 @@ package ifu_model;
         end
       end
       d = decode_window(value, kind, cut);
+      if (d.complete) begin
+        int needed;
+        needed = d.error_stop ? d.error_at : d.last;
+        for (int w = 0; w <= needed && w < 16; w++)
+          if (record_of[w] >= 0 && records[record_of[w]].from_buffer && !records[record_of[w]].issued) begin
+            records[record_of[w]].issued = 1;
+            if (record_of[w] == record_of[needed])
+              first_uses.push_back(records[record_of[w]].buffer_read);
+            else
+              reads_behind_later++;
+          end
+      end
       if (!d.complete) begin
         if (blind) begin
           issue_blind = 1;

@@ -70,6 +70,7 @@ module ifu_tb;
   string test_name;
   bit trace = 0;
   bit bench_ready = 0;
+  bit ring_ready = 0;
   int errors = 0;
   longint clk_edges = 0;
   longint ring_edges = 0;
@@ -142,8 +143,9 @@ module ifu_tb;
   bit test_redirect_fresh = 0;
   redirect_t test_redirect;
   longint clk_release_edge = 0;
-  longint poison_edge = -1;
   redirect_t poison_redirect;
+  update_t poison_update;
+  bit idle_after_reset = 0;
   bit bist_window = 0;
   longint bist_start_edge = -1;
   bit updates_ignored = 0;
@@ -175,6 +177,18 @@ module ifu_tb;
   longint last_bundle_edge = 0;
   bit traffic_expected = 0;
 
+  // loop-buffer latency
+  localparam int BUFFER_LATENCY_LIMIT = 5;
+  localparam int EDGE_HISTORY = 4096;
+  longint line_reads[$];
+  longint read_edges_seen = 0;
+  bit stalled_at[EDGE_HISTORY];
+  bit loaded_at[EDGE_HISTORY];
+  longint load_edge = 0;
+  int buffer_latency_max = 0;
+  int buffer_latency_count = 0;
+  int buffer_latency_histogram[16] = '{default: 0};
+
   // figures
   bit measure_bubbles = 0;
   longint last_taken_edge = -1;
@@ -196,10 +210,19 @@ module ifu_tb;
   ring_access_t ring_sent[$];
   longint ring_sent_edge[$];
   bit [31:0] ring_result[int];
+  localparam int STREAM_ID = -2;
   int ring_next_id = 0;
   int ring_latency = -1;
   int ring_accesses = 0;
   longint ring_release_edge = 0;
+  bit ring_stream = 0;
+  bit [7:0] ring_stream_address;
+  bit [31:0] ring_stream_value;
+  bit [14:0] status_log[$];
+
+  // line reads of a BIST run
+  longint bist_first_read = -1;
+  longint bist_last_read = -1;
 
   function automatic void fail(string message);
     errors++;
@@ -236,12 +259,15 @@ module ifu_tb;
   always @(posedge ring_clk)
     ring_edges <= ring_edges + 1;
 
+  // Reads before the bench starts (a random start) are not counted.
   always @(negedge clk)
     if (bench_ready)
       clock_cycle();
+    else
+      read_edges_seen = fakeregfile_64x64_hooks::read_edges;
 
   always @(negedge ring_clk)
-    if (bench_ready)
+    if (ring_ready)
       ring_cycle();
 
   function automatic bundle_t sample_bundle();
@@ -348,6 +374,17 @@ module ifu_tb;
       ex_update_btb_en = 0;
     end
     updates_sent++;
+  endfunction
+
+  // Junk on every execute input and a response offer, from rst_n until the
+  // first edge at which the ports may accept them
+  function automatic void drive_poison();
+    drive_redirect(poison_redirect);
+    drive_update(poison_update);
+    updates_sent--;
+    ic_rsp_valid = 1;
+    ic_rsp_error = 0;
+    ic_rsp_data = {8{$urandom}};
   endfunction
 
   function automatic redirect_t make_redirect(pc_t pc, bit [12:0] history);
@@ -635,6 +672,42 @@ module ifu_tb;
     last_taken_edge = -1;
   endfunction
 
+  // A line read at edge read_edge is charged for every edge up to the one
+  // that loads the first bundle needing it, except the edges at which iss_stall
+  // held the stages and those that loaded an older bundle. The count includes
+  // the read cycle itself.
+  function automatic void check_buffer_latency();
+    while (model.first_uses.size() > 0) begin
+      int read;
+      longint read_edge;
+      int latency;
+      read = model.first_uses.pop_front();
+      if (read >= line_reads.size()) begin
+        fail($sformatf("buffer fetch %0d since the last flush has no line read", read));
+        continue;
+      end
+      read_edge = line_reads[read];
+      if (load_edge - read_edge >= EDGE_HISTORY) begin
+        fail($sformatf("line read at edge %0d too far back to measure", read_edge));
+        continue;
+      end
+      latency = int'(load_edge - read_edge) + 1;
+      for (longint x = read_edge + 1; x < load_edge; x++)
+        if (loaded_at[x % EDGE_HISTORY])
+          latency--;
+      for (longint x = read_edge + 2; x <= load_edge; x++)
+        if (stalled_at[x % EDGE_HISTORY])
+          latency--;
+      buffer_latency_count++;
+      buffer_latency_histogram[latency < 15 ? latency : 15]++;
+      if (latency > buffer_latency_max)
+        buffer_latency_max = latency;
+      if (latency > BUFFER_LATENCY_LIMIT)
+        fail($sformatf("loop-buffer read at edge %0d loaded the slot registers at edge %0d: %0d cycles, limit %0d",
+                       read_edge, load_edge, latency, BUFFER_LATENCY_LIMIT));
+    end
+  endfunction
+
   function automatic void clock_cycle();
     longint e;
     bundle_t seen;
@@ -653,6 +726,18 @@ module ifu_tb;
 
     e = clk_edges + 1;
     model.begin_edge(e);
+    // The register-file models count their read edges, which every clk cycle
+    // adds to at most once.
+    if (fakeregfile_64x64_hooks::read_edges != read_edges_seen) begin
+      if (fakeregfile_64x64_hooks::read_edges != read_edges_seen + 1)
+        fail($sformatf("%0d loop-buffer read edges in one clk cycle",
+                       fakeregfile_64x64_hooks::read_edges - read_edges_seen));
+      read_edges_seen = fakeregfile_64x64_hooks::read_edges;
+      line_reads.push_back(clk_edges);
+      if (bist_first_read < 0)
+        bist_first_read = clk_edges;
+      bist_last_read = clk_edges;
+    end
     if (clk_edges > max_edges) begin
       fail("watchdog: run did not finish");
       finish_run();
@@ -663,6 +748,8 @@ module ifu_tb;
       drive_execute_idle();
       ic_rsp_valid = 0;
       ic_rsp_error = 0;
+      idle_after_reset = 1;
+      drive_poison();
       ic_req_ready = 1'($urandom_range(1));
       iss_stall = stall_forced ? 1'b1 : 1'($urandom_range(1));
       cache_queue.delete();
@@ -670,6 +757,9 @@ module ifu_tb;
       in_flight = 0;
       held_valid = 0;
       present_last = 0;
+      line_reads.delete();
+      stalled_at[clk_edges % EDGE_HISTORY] = 0;
+      loaded_at[clk_edges % EDGE_HISTORY] = 0;
       if (!reset_seen) begin
         reset_seen = 1;
         model.reset_clk_domain();
@@ -690,8 +780,16 @@ module ifu_tb;
     response_ready = ic_rsp_ready;
     seen = sample_bundle();
     present = |seen.valid || |seen.fault;
+    stalled_at[clk_edges % EDGE_HISTORY] = stalled_last;
+    loaded_at[clk_edges % EDGE_HISTORY] = present && !stalled_last;
+    if (present && !stalled_last)
+      load_edge = clk_edges;
 
     // interface rules
+    if (idle_after_reset && (request_valid || present))
+      fail($sformatf("ic_req_valid %b iss_valid %b after rst_n with no redirect yet", request_valid, seen.valid));
+    if (e <= clk_release_edge + 2 && response_ready)
+      fail($sformatf("ic_rsp_ready high at edge %0d after rst_n", e - clk_release_edge));
     if (held_valid && !bist_window && (!request_valid || request_block != held_block))
       fail($sformatf("request for block %h withdrawn or changed before it was accepted", held_block));
     if (stalled_last && present_last && clk_edges != flush_edge && !bist_window && !same_bundle(seen, seen_last))
@@ -744,8 +842,10 @@ module ifu_tb;
       if (e == flush_edge) begin
         bundles_discarded++;
       end else begin
-        if (model.active)
+        if (model.active) begin
           model.check_bundle(seen, e);
+          check_buffer_latency();
+        end
         if (hits_forbidden) begin
           hits_checked++;
           if (seen.pred[0] || seen.pred[2])
@@ -817,9 +917,12 @@ module ifu_tb;
       drive_redirect(redirect);
     if (updating)
       drive_update(update);
-    if (e == poison_edge) begin
-      drive_redirect(poison_redirect);
+    if (redirecting)
+      idle_after_reset = 0;
+    if (e <= clk_release_edge + 2) begin
+      drive_poison();
       redirecting = 0;
+      updating = 0;
     end
 
     // transfers at edge e
@@ -870,6 +973,7 @@ module ifu_tb;
       in_flight--;
     end
     if (e == flush_edge) begin
+      line_reads.delete();
       if (request_valid && !ready)
         waiting_flushes++;
       model.flush(flush_redirect, request_valid && !ready, first_outstanding, e);
@@ -918,6 +1022,7 @@ module ifu_tb;
       ring_sent_edge.delete();
       if (ring_out_valid === 1'b1 && ring_edges > ring_release_edge)
         fail("ring_out_valid while ring_rst_n is low");
+      drive_ring_poison();
       return;
     end
     if (ring_out_valid) begin
@@ -931,7 +1036,13 @@ module ifu_tb;
         ring_latency = latency;
         if (latency != 0)
           fail($sformatf("ring response %0d cycles late", latency));
-        ring_result[a.id] = ring_out_data;
+        if (a.id == STREAM_ID && a.address == REG_BIST_STATUS)
+          status_log.push_back(ring_out_data[14:0]);
+        else if (a.id == STREAM_ID && ring_out_data != a.data)
+          fail($sformatf("ring register %h reads %h in a stream of reads, expected %h", a.address, ring_out_data,
+                         a.data));
+        else
+          ring_result[a.id] = ring_out_data;
       end
     end
     if (ring_sent.size() > 0 && ring_edges > ring_sent_edge[0]) begin
@@ -942,6 +1053,14 @@ module ifu_tb;
     end
     ring_in_valid = 0;
     ring_in_data = '0;
+    // accesses sampled at the first two edges after the release must be ignored
+    if (ring_edges < ring_release_edge + 2) begin
+      drive_ring_poison();
+      return;
+    end
+    if (ring_pending.size() == 0 && ring_stream)
+      ring_pending.push_back('{write: 0, address: ring_stream_address, data: ring_stream_value, id: STREAM_ID,
+                               respond: 1});
     if (ring_pending.size() > 0) begin
       ring_access_t a;
       a = ring_pending.pop_front();
@@ -953,6 +1072,15 @@ module ifu_tb;
         ring_sent_edge.push_back(ring_edges + 1);
       end
     end
+  endfunction
+
+  // A write that would show if it were taken: clamps off, or both engines started
+  function automatic void drive_ring_poison();
+    ring_in_valid = 1;
+    if (ring_edges % 2)
+      ring_in_data = {1'b1, REG_CTRL, 32'h0};
+    else
+      ring_in_data = {1'b1, REG_BIST_CTRL, 32'h3};
   endfunction
 
   task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result);
@@ -980,6 +1108,24 @@ module ifu_tb;
     if (expected != 32'hffffffff && result != expected)
       fail($sformatf("ring write %h to %h returned %h, expected %h", data, address, result, expected));
   endtask
+
+  // Sends a write at the ring master's next free cycle and returns the time of
+  // the ring_clk edge that samples it.
+  task automatic ring_write_sampled(bit [7:0] address, bit [31:0] data, output realtime edge_time);
+    ring_pending.push_back('{write: 1, address: address, data: data, id: ring_next_id++, respond: 1});
+    do begin
+      @(negedge ring_clk);
+      #(1ps);
+    end while (ring_pending.size() > 0);
+    edge_time = $realtime - 1ps + ring_half_ps * 1ps;
+  endtask
+
+  // reads of one register at every free ring cycle
+  function automatic void ring_stream_on(bit [7:0] address, bit [31:0] value = '0);
+    ring_stream_address = address;
+    ring_stream_value = value;
+    ring_stream = 1;
+  endfunction
 
   task automatic ring_read(bit [7:0] address, output bit [31:0] result);
     ring_access(0, address, '0, result);
@@ -1056,6 +1202,7 @@ module ifu_tb;
     ring_rst_n = 0;
     reset_checks_from = 3;
     bench_ready = 1;
+    ring_ready = 1;
     wait_ring(6);
     @(posedge ring_clk);
     #(2ns);
@@ -1198,7 +1345,19 @@ module ifu_tb;
   task automatic pulse_clk_reset(int edges, bit hold_stall = 0);
     @(posedge clk);
     #((clk_half_ps * ($urandom_range(10, 90))) * 0.01ps);
+    clk_reset_now(edges, hold_stall);
+  endtask
+
+  task automatic clk_reset_now(int edges, bit hold_stall = 0);
+    assert_clk_reset(hold_stall);
+    repeat (edges) @(posedge clk);
+    #(clk_half_ps * 0.5ps);
+    release_clk_reset();
+  endtask
+
+  task automatic assert_clk_reset(bit hold_stall = 0);
     traffic_expected = 0;
+    bench_ready = 1;
     if (hold_stall)
       stall_forced = 1;
     rst_n = 0;
@@ -1207,15 +1366,23 @@ module ifu_tb;
     if (ic_req_valid !== 1'b0 || ic_rsp_ready !== 1'b0 || iss_valid !== 8'h00)
       fail($sformatf("outputs not low as rst_n falls: ic_req_valid %b ic_rsp_ready %b iss_valid %b",
                      ic_req_valid, ic_rsp_ready, iss_valid));
-    repeat (edges) @(posedge clk);
-    #(clk_half_ps * 0.5ps);
+  endtask
+
+  function automatic void release_clk_reset();
     rst_n = 1;
     clk_release_edge = clk_edges;
-  endtask
+  endfunction
 
   task automatic pulse_ring_reset(int edges);
     @(posedge ring_clk);
     #(($urandom_range(5, 45)) * 100ps);
+    ring_reset_now(edges);
+  endtask
+
+  task automatic ring_reset_now(int edges);
+    ring_ready = 1;
+    if (ring_stream && ring_stream_address == REG_CTRL)
+      ring_stream_value = CTRL_RESET;
     ring_rst_n = 0;
     ring_release_edge = ring_edges + 1;
     repeat (edges) @(posedge ring_clk);
@@ -1224,15 +1391,17 @@ module ifu_tb;
     ring_release_edge = ring_edges;
   endtask
 
-  // an access at the second edge after ring reset is ignored, one at the third is answered
+  // Junk writes go out for the first two edges after the release, so this
+  // read is sampled at the third and answered at the fourth.
   task automatic ring_first_access();
     bit [31:0] result;
-    @(posedge ring_clk);
-    #(1ns);
-    if (ring_edges != ring_release_edge + 1)
+    if (ring_edges != ring_release_edge)
       fail("ring reset release out of step");
-    ring_pending.push_back('{write: 1, address: REG_CTRL, data: 32'h0, id: -1, respond: 0});
     ring_access(0, REG_CTRL, '0, result);
+    #(1ps);
+    if (ring_edges != ring_release_edge + 4)
+      fail($sformatf("first ring access after reset answered at edge %0d after the release",
+                     ring_edges - ring_release_edge - 1));
     if (result != CTRL_RESET)
       fail($sformatf("first ring access after reset read CTRL %h", result));
   endtask
@@ -1240,7 +1409,8 @@ module ifu_tb;
   function automatic void finish_run();
     int minimum;
     minimum = 200;
-    if (test_name == "resets" || test_name == "ring" || test_name == "errors" || test_name == "badcut")
+    if (test_name == "resets" || test_name == "ring" || test_name == "errors" || test_name == "badcut" ||
+        test_name == "cold")
       minimum = 100;
     $display("run %s: %0d clk cycles, %0d bundles taken, %0d checked by the model, %0d unchecked, %0d discarded",
              test_name, clk_edges, bundles_taken, model.checked, model.unchecked, bundles_discarded);
@@ -1254,6 +1424,10 @@ module ifu_tb;
     $display("faults: fetch %0d illegal %0d oversize %0d slot %0d cut %0d; ring accesses %0d, latency %0d",
              faults_seen[0], faults_seen[1], faults_seen[2], faults_seen[3], faults_seen[4], ring_accesses,
              ring_latency);
+    $display("loop buffer: %0d line reads measured, %0d behind a later fetch, at most %0d cycles (by cycles: %p)",
+             buffer_latency_count, model.reads_behind_later, buffer_latency_max, buffer_latency_histogram);
+    if (model.buffer_fetches > 0 && buffer_latency_count == 0)
+      fail($sformatf("%0d buffer fetches and no line read measured", model.buffer_fetches));
     if (model.checked < minimum)
       fail($sformatf("only %0d bundles checked", model.checked));
     errors += model.errors;
@@ -1703,8 +1877,104 @@ module ifu_tb;
     run_bundles(4000);
   endtask
 
+  // Waits for edge target of clk, then for a third of a cycle
+  task automatic wait_edge(longint target);
+    int guard;
+    guard = 0;
+    while (clk_edges < target && guard < 20000) begin
+      @(posedge clk);
+      #(1ps);
+      guard++;
+    end
+    if (clk_edges != target)
+      fail($sformatf("edge %0d passed before the wait for it", target));
+    #(clk_half_ps * 0.6ps);
+  endtask
+
+  // Judges the BIST_STATUS reads of one top BIST run: idle or the last run's
+  // done, busy, done, and after an rst_n idle again. Any other order, a result
+  // bit or a bit of the predictor's engine is a false event of the crossing.
+  function automatic void judge_status(bit cleared, string when);
+    int phase;
+    bit bad;
+    phase = 0;
+    bad = 0;
+    foreach (status_log[i]) begin
+      bit [14:0] value;
+      value = status_log[i];
+      if (value[14:2] != '0 || value[1:0] == 2'b11)
+        bad = 1;
+      else if (value[1:0] == 2'b01)
+        bad = bad || phase > 1;
+      else if (value[1:0] == 2'b10)
+        bad = bad || phase >= 3;
+      if (value[1:0] == 2'b01)
+        phase = 1;
+      else if (value[1:0] == 2'b10 && phase > 0)
+        phase = 2;
+      else if (value[1:0] == 2'b00 && phase > 0)
+        phase = cleared ? 3 : 4;
+    end
+    if (bad || phase != (cleared ? 3 : 2)) begin
+      string values;
+      values = "";
+      foreach (status_log[i])
+        if (i == 0 || status_log[i] != status_log[i-1])
+          values = {values, $sformatf(" %h", status_log[i])};
+      fail($sformatf("BIST_STATUS with %s read as the sequence%s", when, values));
+    end
+  endfunction
+
+  // A reset in each clk cycle of the BIST status crossing back into ring_clk,
+  // from the engine's last line read until the ring-side register holds the
+  // change. Fetch is stopped throughout.
+  task automatic status_crossing_resets();
+    longint run_length;
+    longint first_read;
+    ring_write(REG_BIST_CTRL, 32'h0);
+    bist_first_read = -1;
+    ring_write(REG_BIST_CTRL, 32'h1);
+    wait_clk(1500);
+    run_length = bist_last_read - bist_first_read;
+    ring_expect(REG_BIST_STATUS, 32'h2, 32'h7);
+    for (int ring_side = 0; ring_side < 2; ring_side++) begin
+      for (int j = -1; j <= 21; j++) begin
+        int guard;
+        ring_write(REG_BIST_CTRL, 32'h0);
+        status_log.delete();
+        ring_stream_on(REG_BIST_STATUS);
+        bist_first_read = -1;
+        ring_write(REG_BIST_CTRL, 32'h1);
+        guard = 0;
+        while (bist_first_read < 0 && guard < 100) begin
+          @(posedge clk);
+          guard++;
+        end
+        first_read = bist_first_read;
+        wait_edge(first_read + run_length + longint'(j));
+        if (ring_side) begin
+          ring_reset_now(4);
+          ring_first_access();
+        end else begin
+          clk_reset_now(8);
+        end
+        wait_clk(80);
+        wait_ring(4);
+        ring_stream = 0;
+        wait_ring(3);
+        if (bist_last_read - first_read != run_length)
+          fail($sformatf("BIST run of %0d cycles, %0d before", bist_last_read - first_read, run_length));
+        judge_status(!ring_side, $sformatf("%s %0d cycles after the last read", ring_side ? "ring_rst_n" : "rst_n",
+                                           j + 1));
+      end
+    end
+    ring_write(REG_BIST_CTRL, 32'h0);
+  endtask
+
   task automatic run_resets();
     pc_t start;
+    plant_t removed;
+    max_edges = 300000;
     builder.make_functions(4);
     start = builder.prologue(builder.branchy(60));
     bring_up(1);
@@ -1717,30 +1987,41 @@ module ifu_tb;
     start_at(start);
     run_bundles(500);
 
-    // rst_n alone, shortest length, the first accepted edge after it
+    // rst_n alone at its shortest, with ring reads going on. Junk on every
+    // clk input lasts until the third edge after the release, where the
+    // redirect and an update go out. The junk update rewrites the start
+    // block's entry and the real one removes the entry of another block, so
+    // either mistake shows as a prediction that the model does not expect.
+    poison_update = plant_update(start[30:4], 4'hf, start + pc_t'(64), 2'd1, 1, 0);
+    foreach (builder.plants[i])
+      if (builder.plants[i].block != start[30:4])
+        removed = builder.plants[i];
+    ring_stream_on(REG_CTRL, CTRL_LB_ENABLE);
     pulse_clk_reset(8);
-    poison_redirect = '0;
-    poison_redirect.pc = start + pc_t'(64);
-    poison_edge = clk_release_edge + 2;
+    update_queue.push_back(plant_update(removed.block, removed.end_parcel, '0, 2'd0, 0));
     start_at(start);
     if (clk_edges > clk_release_edge + 4)
       fail("redirect after rst_n not accepted at the third edge");
     run_bundles(300);
+    ring_stream = 0;
 
     // rst_n alone with the stall held through it
     pulse_clk_reset(8, 1);
-    wait_clk(6);
-    if (iss_valid !== 8'h00)
-      fail("bundle on the issue outputs after a reset with the stall held");
+    wait_clk(40);
     start_at(start);
     wait_clk(30);
     stall_forced = 0;
     run_bundles(300);
 
-    // ring_rst_n alone: the clamps come back on, fetch carries on
+    // ring_rst_n alone, in fetch traffic and a stream of ring reads: the
+    // clamps come back on, fetch carries on
     model.begin_change("ring reset");
+    ring_stream_on(REG_CTRL, CTRL_LB_ENABLE);
+    wait_ring(3);
     pulse_ring_reset(4);
     ring_first_access();
+    wait_ring(4);
+    ring_stream = 0;
     wait_clk(8);
     model.set_iso(1);
     model.lb_enable = 1;
@@ -1799,27 +2080,163 @@ module ifu_tb;
       start_at(start);
       run_bundles(40);
     end
+
+    // A BIST start written while rst_n is low, released 0 to 8 cycles after
+    // the ring edge that takes the write, never starts the engine.
+    for (int k = 0; k <= 8; k++) begin
+      realtime write_edge;
+      ring_write(REG_BIST_CTRL, 32'h0);
+      exec_on = 0;
+      model.active = 0;
+      bist_window = 1;
+      wait_clk(4);
+      @(posedge clk);
+      #(clk_half_ps * 0.5ps);
+      assert_clk_reset();
+      wait_clk(8);
+      ring_write_sampled(REG_BIST_CTRL, 32'h1, write_edge);
+      #(write_edge + (k + 0.3) * 2 * clk_half_ps * 1ps - $realtime);
+      release_clk_reset();
+      bist_first_read = -1;
+      wait_clk(300);
+      if (bist_first_read >= 0)
+        fail($sformatf("BIST started by a write taken while rst_n was low, released %0d cycles later", k));
+      ring_expect(REG_BIST_STATUS, 32'h0, 32'h3f);
+      ring_expect(REG_BIST_CTRL, 32'h1);
+      bist_window = 0;
+      model.active = 1;
+      exec_on = 1;
+      model.iso = 0;
+      start_at(start);
+      run_bundles(40);
+    end
     ring_write(REG_BIST_CTRL, 32'h0);
 
-    // ring_rst_n in each cycle of a CTRL change crossing into clk
-    for (int k = 0; k < 3; k++) begin
+    // ring_rst_n in each clk cycle of a CTRL write crossing into clk, from
+    // the cycle before the ring edge that samples the write
+    for (int j = -1; j <= 9; j++) begin
+      realtime write_edge;
       model.begin_change("ring reset in a crossing");
       ring_write(REG_CTRL, CTRL_LB_ENABLE);
-      ring_pending.push_back('{write: 1, address: REG_CTRL, data: 32'h0, id: ring_next_id++, respond: 1});
-      @(posedge ring_clk);
-      while (ring_pending.size() > 0)
-        @(posedge ring_clk);
-      repeat (k) @(posedge ring_clk);
-      pulse_ring_reset(4);
+      ring_write_sampled(REG_CTRL, 32'h0, write_edge);
+      #(write_edge + (j + 0.3) * 2 * clk_half_ps * 1ps - $realtime);
+      ring_reset_now(4);
       ring_first_access();
       wait_clk(8);
       model.set_iso(1);
       model.lb_enable = 1;
       model.end_change();
-      run_bundles(100);
+      run_bundles(60);
     end
     set_control(CTRL_LB_ENABLE);
     run_bundles(200);
+
+    // the same for a BIST start: it runs exactly when the write was taken
+    exec_on = 0;
+    traffic_expected = 0;
+    model.active = 0;
+    wait_clk(4);
+    bist_window = 1;
+    for (int j = -1; j <= 9; j++) begin
+      realtime write_edge;
+      bist_first_read = -1;
+      ring_write_sampled(REG_BIST_CTRL, 32'h1, write_edge);
+      #(write_edge + (j + 0.3) * 2 * clk_half_ps * 1ps - $realtime);
+      ring_reset_now(4);
+      ring_first_access();
+      wait_clk(1500);
+      if ((bist_first_read >= 0) != (j >= 0))
+        fail($sformatf("ring_rst_n %0d cycles after the edge of a BIST start: engine %s", j,
+                       bist_first_read >= 0 ? "started" : "idle"));
+      if (j >= 0)
+        ring_expect(REG_BIST_STATUS, 32'h2, 32'h7);
+      ring_expect(REG_BIST_CTRL, 32'h0);
+    end
+
+    status_crossing_resets();
+
+    set_control(CTRL_LB_ENABLE);
+    model.restart();
+    bist_window = 0;
+    exec_on = 1;
+    start_at(start);
+    run_bundles(200);
+  endtask
+
+  // The resets at their shortest from the state that random initialisation
+  // leaves (+verilator+rand+reset+2), in the order that +order names:
+  // together, clk (rst_n first) or ring (ring_rst_n first).
+  task automatic run_cold();
+    string order;
+    pc_t start;
+    int blocks[$];
+    int counts[$];
+    bit skips[$];
+    if (!$value$plusargs("order=%s", order))
+      order = "together";
+    blocks = '{1, 2, 4, 3};
+    counts = '{30, 12, 6, 8};
+    skips = '{0, 0, 0, 0};
+    start = builder.loop_sequence(blocks, counts, skips);
+    image.check();
+
+    // before the first clk edge, which a random reset synchronizer may already use
+    #(1ps);
+    $display("start state: ic_req_addr %h iss_pc %h iss_op %h ring_out_data %h", ic_req_addr, iss_pc, iss_op[47:0],
+             ring_out_data);
+    if (ic_req_addr == '0 && iss_pc == '0 && iss_op == '0 && ring_out_data == '0)
+      fail("start state is all zeros, not random register contents");
+    #(1ns);
+    case (order)
+      "together":
+        fork
+          begin
+            ring_reset_now(4);
+            ring_first_access();
+          end
+          begin
+            #(2ns);
+            clk_reset_now(8);
+          end
+        join
+      "clk": begin
+        clk_reset_now(8);
+        wait_clk(60);
+        pulse_ring_reset(4);
+        ring_first_access();
+      end
+      "ring": begin
+        ring_reset_now(4);
+        ring_first_access();
+        wait_ring(2);
+        pulse_clk_reset(8);
+      end
+      default: fail($sformatf("unknown order %s", order));
+    endcase
+    wait_ring(3);
+    ring_expect(REG_ID, ID_VALUE);
+    ring_expect(REG_CTRL, CTRL_RESET);
+    ring_expect(REG_BIST_CTRL, 32'h0);
+    ring_expect(REG_BIST_STATUS, 32'h0);
+    wait_clk(40);
+
+    // the usual bring-up, then loops through the buffer
+    ring_write(REG_CTRL, CTRL_LB_ENABLE | CTRL_PRED_ISO, CTRL_LB_ENABLE | CTRL_PRED_ISO);
+    run_bist(1, 1);
+    model.active = 1;
+    model.iso = 1;
+    ring_write(REG_CTRL, CTRL_LB_ENABLE, CTRL_LB_ENABLE);
+    wait_clk(8);
+    model.iso = 0;
+    loop_cache_setup();
+    latency_min = 1;
+    latency_max = 3;
+    exec_on = 1;
+    plant_all(builder.plants);
+    start_at(start);
+    run_bundles(800);
+    if (model.buffer_fetches < 100)
+      fail($sformatf("only %0d loop-buffer fetches", model.buffer_fetches));
   endtask
 
   task automatic run_power();
@@ -2146,6 +2563,17 @@ module ifu_tb;
     drive_execute_idle();
     for (int f = 0; f < 5; f++)
       faults_seen[f] = 0;
+    poison_redirect = '0;
+    poison_redirect.valid = 1;
+    poison_redirect.pc = 31'h55d6e57f;
+    poison_redirect.history = 13'h1555;
+    poison_redirect.ras_ptr = 4'h9;
+    poison_redirect.loop_count = 16'h00ff;
+    poison_redirect.loop_valid = 1;
+    poison_redirect.loop_start = 31'h55d6e57f;
+    poison_redirect.loop_end = 31'h55d6e5ff;
+    poison_redirect.loop_set_count = 16'h00ff;
+    poison_update = plant_update(27'h0, 4'hf, 31'h55d6e57f, 2'd1, 1, 0);
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2163,6 +2591,7 @@ module ifu_tb;
       "ready": run_ready();
       "updates": run_updates();
       "resets": run_resets();
+      "cold": run_cold();
       "power": run_power();
       "badcut": run_badcut();
       "ring": run_ring();

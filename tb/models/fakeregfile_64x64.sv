@@ -1,4 +1,12 @@
 // Simulation model of the fakeregfile_64x64 register-file macro
+
+// Test hooks, read by the testbench
+package fakeregfile_64x64_hooks;
+  // read-clock edges with the read enable high, once for all instances
+  longint read_edges = 0;
+  realtime last_read = -1;
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -10,6 +18,8 @@ module fakeregfile_64x64 (
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import fakeregfile_64x64_hooks::*;
 
   localparam int WORDS = 64;
 
@@ -27,6 +37,12 @@ module fakeregfile_64x64 (
       end
     end
   end
+
+  always @(posedge rclk)
+    if (ren_in === 1'b1 && last_read != $realtime) begin
+      read_edges++;
+      last_read = $realtime;
+    end
 
   // write port
   // An unknown enable or address may have written any row, so every word is made unknown.

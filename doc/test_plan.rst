@@ -1,0 +1,317 @@
+==============
+IFU test plan
+==============
+
+The top-level testbench (``ifu_tb``) drives the IFU only from its ports. It
+plays the instruction cache, execute and the ring master, and a reference
+model (``ifu_model``) predicts every bundle, its predictor fields and the
+next PC from the program image, the tables it has written and the fetches it
+has seen. A run is picked with ``+test=NAME`` and builds its own program
+image (``ifu_programs``). Every run ends with ``BENCH PASS`` only when the
+model and every interface check have no error, and each run has a watchdog.
+The register files are the project's own models in ``tb/models``, so the same
+bench runs on RTL and on netlists.
+
+This page covers the reset cases and the loop-buffer latency in detail. The
+other runs are listed so that the reset table can name them.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``+test=workload``
+     - Branch-dense code with full bundles, the power window and the taken-branch bubble figure
+   * - ``+test=stream``
+     - Straight-line code, the bundles-per-cycle figure, then gaps, ready low and stalls
+   * - ``+test=redirects``
+     - Mispredicts, late redirects, stalls and a deep call chain
+   * - ``+test=loops``
+     - Eleven loops through the loop buffer, a first-pass miss, an error response in a loop, the buffer off
+   * - ``+test=ready``
+     - ``ic_req_ready`` low a third of the time, redirects that meet a waiting request
+   * - ``+test=updates``
+     - Updates under a held stall, entries planted and removed
+   * - ``+test=resets``
+     - Every reset case in the table below that needs no random start
+   * - ``+test=power``
+     - PRED_RESET, the clamps and the power-down and power-up sequences
+   * - ``+test=badcut``
+     - Stale BTB entries that cut bundles in the wrong place
+   * - ``+test=ring``
+     - Register map, back-to-back accesses, BIST alone, together and while fetching
+   * - ``+test=errors``
+     - Illegal lengths, oversize bundles, two ops for one slot and cache errors, in traffic
+   * - ``+test=cold +order=together +verilator+rand+reset+2``
+     - Both resets at their minimum length from random register contents, then loops
+   * - ``+test=cold +order=clk +verilator+rand+reset+2 +verilator+seed+2``
+     - The same with ``rst_n`` alone first and ``ring_rst_n`` alone later
+   * - ``+test=cold +order=ring +verilator+rand+reset+2 +verilator+seed+3``
+     - The same with ``ring_rst_n`` alone first
+
+The cold runs need Verilator's random initialisation, which is a run-time
+option, so they are registered as an extra bench of ``ifu_tb`` in the top's
+sign-off configuration. The coverage and mutant checks run them, and the
+bench check runs the eleven runs of ``design.json``. A cold run started
+without random initialisation fails at once, because it checks that the
+outputs are not all zero before the first clock edge.
+
+Resets
+======
+
+The rules come from the IFU interface, section Clocks and resets. ``rst_n``
+must be low for 8 rising edges of ``clk`` and ``ring_rst_n`` for 4 rising
+edges of ``ring_clk``, and the first edge at which a port takes a transfer is
+the third rising edge of its clock after the reset input rises. We test at
+exactly those lengths and at exactly that edge.
+
+Several checks run in every run, not only in the reset runs:
+
+* While ``rst_n`` is low and at the first two edges after it rises, every
+  execute input carries a valid redirect with a loop setup and a valid
+  update, and the cache offers a response. ``ic_rsp_ready`` must stay low at
+  those edges.
+* After ``rst_n``, no request and no bundle may appear until execute sends a
+  real redirect.
+* While ``ring_rst_n`` is low and at the first two edges after it rises, the
+  ring master sends writes that would clear CTRL or start both BIST engines.
+  None may be answered, and the first read, sent for the third edge, must be
+  answered at once with CTRL at its reset value.
+* ``ring_out_valid`` must be low while ``ring_rst_n`` is low, and
+  ``ic_req_valid``, ``ic_rsp_ready`` and ``iss_valid`` must be low from the
+  moment ``rst_n`` falls.
+
+In the reset run the junk update rewrites the start block's BTB entry, and
+the update sent at the third edge removes the entry of another block. A port
+that took the first or ignored the second gives a prediction that the model
+does not expect.
+
+Crossings are swept in ``clk`` cycles. For a ring write we find the time of
+the ``ring_clk`` edge that samples it and assert the reset a third of a cycle
+into each ``clk`` cycle from the one before that edge onwards. For the BIST
+status we take the edge of the engine's last line read (seen on the
+loop-buffer macro models) and assert the reset in each ``clk`` cycle from
+that edge until the status has reached the ring-side register, about two
+``ring_clk`` cycles later. During the status sweeps the ring master reads
+BIST_STATUS in every free ring cycle, and the run judges the whole sequence.
+It must read idle or the previous run's done, then busy, then done, and after
+an ``rst_n`` idle again. Any other order, a result bit or a predictor bit
+counts as a false event.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What is checked
+     - Result
+   * - ``rst_n`` alone in traffic
+     - ``resets``
+     - 8 edges in fetch traffic with ring reads going on. Ring reads keep
+       their answers, fetch is idle until the redirect, and the model checks
+       the 300 bundles after it.
+     - Pass
+   * - ``rst_n`` alone with the stall held through it
+     - ``resets``
+     - 8 edges with ``iss_stall`` high throughout. Nothing issues until the
+       redirect.
+     - Pass
+   * - ``ring_rst_n`` alone in traffic
+     - ``resets``
+     - 4 edges during fetch traffic and a stream of CTRL reads. The clamps
+       come back on, fetch carries on, and reads answered after the reset
+       return the reset value.
+     - Pass
+   * - First ``clk`` transfer after ``rst_n``
+     - ``resets``, and the power-on of every run
+     - Junk on the execute inputs and a response offer are ignored until the
+       third edge. The redirect and an update at the third edge are taken.
+     - Pass
+   * - First ring transfer after ``ring_rst_n``
+     - ``resets``, ``cold``, and the power-on of every run
+     - Writes during the reset and at the first two edges are ignored with no
+       answer. A read at the third edge is answered in the next cycle.
+     - Pass
+   * - Both resets together at their minimum length
+     - ``resets``, ``cold +order=together``
+     - 8 and 4 edges, overlapping. Registers read their reset values and
+       traffic restarts after the redirect.
+     - Pass
+   * - Each reset alone at its minimum length from a random start
+     - ``cold +order=clk``, ``cold +order=ring``
+     - One reset at its minimum length while the other domain still holds
+       random contents, then the other. The domain that was reset stays quiet,
+       the registers read their reset values, and BIST and loops run cleanly
+       afterwards.
+     - Pass
+   * - Both resets together from a random start
+     - ``cold +order=together``
+     - As above, with both resets overlapping.
+     - Pass
+   * - ``rst_n`` in each cycle of a ring write crossing into ``clk``
+     - ``resets``
+     - A BIST start with ``rst_n`` asserted in each of the 14 ``clk`` cycles
+       after the sampling ring edge. The engine never runs after the reset and
+       BIST_STATUS reads idle.
+     - Pass
+   * - A BIST start written while ``rst_n`` is low
+     - ``resets``
+     - ``rst_n`` released 0 to 8 ``clk`` cycles after the ring edge that took
+       the write. The engine never starts and BIST_CTRL keeps the written 1.
+     - Pass
+   * - ``ring_rst_n`` in each cycle of a ring write crossing into ``clk``
+     - ``resets``
+     - A CTRL write, with the reset asserted from one ``clk`` cycle before the
+       sampling ring edge to 9 cycles after it, in traffic. CTRL reads its
+       reset value and the model follows fetch after the next redirect.
+     - Pass
+   * - ``ring_rst_n`` in each cycle of a BIST start crossing into ``clk``
+     - ``resets``
+     - The same sweep for a BIST start. The engine runs exactly when the
+       write was sampled before the reset, and then ends with TOP_DONE.
+     - Pass
+   * - ``rst_n`` in each cycle of the BIST status crossing into ``ring_clk``
+     - ``resets``
+     - 23 offsets from the engine's last read. The status sequence is judged
+       as above and ends idle, and the engine never restarts.
+     - Pass
+   * - ``ring_rst_n`` in each cycle of the BIST status crossing
+     - ``resets``
+     - The same 23 offsets. The sequence ends with TOP_DONE and no result bit.
+     - Pass
+
+The results are from the runs listed under Runs, built with Verilator 5.046
+the way sign-off builds the bench, on the RTL at its freeze. The ``resets``
+run takes 85,461 ``clk`` cycles and 1.3 s, and each cold run about 2,700
+cycles.
+
+Loop-buffer latency
+===================
+
+The specification's limit is five ``clk`` cycles from the loop-buffer read to
+the registered slot output. We count the read cycle itself, which is the
+cycle in which the line address and read enable are at the macro pins. The
+count ends at the edge that loads the slot registers. A line whose address
+the macro registers at edge N and whose first bundle is loaded at edge N+4
+therefore counts as five cycles, which is the IFU interface's "four edges
+after its read address is registered".
+
+The ``fakeregfile_64x64`` model counts the edges at which any of its
+instances reads, in the package ``fakeregfile_64x64_hooks``, and the
+testbench stamps each new read with its ``clk`` edge. The bench itself never
+looks inside the design, so the same check runs on a netlist. The reference
+model numbers its buffer fetches from the last flush in fetch order, which is
+also the order of the reads, and reports the number of each fetch when the
+first bundle that needs its line is checked.
+The check then charges the read for every edge up to the one that loaded that
+bundle, except edges at which ``iss_stall`` held the stages and edges that
+loaded an older bundle. A read behind queued bundles is thus charged only for
+the cycles in which the pipeline could have moved it. A read above five
+cycles is an error, and a run with buffer fetches but no measured read fails.
+
+Some reads are not measured. When the first bundle that needs a line also
+needs a later fetch (a bundle that starts in the line and runs into the next
+block), the bundle waits for that fetch, so the read is covered by the later
+line's measurement and is counted apart. BIST reads and reads that a flush
+drops are never matched, and reads while the model is blind are skipped.
+
+.. list-table:: Measured loop-buffer latency
+   :header-rows: 1
+
+   * - Run
+     - Reads measured
+     - Behind a later fetch
+     - Most cycles
+   * - ``loops``
+     - 2,443
+     - 22
+     - 5
+   * - ``ready``
+     - 1,254
+     - 0
+     - 5
+   * - ``cold +order=together``
+     - 396
+     - 90
+     - 4
+   * - ``cold +order=clk``
+     - 438
+     - 0
+     - 4
+   * - ``cold +order=ring``
+     - 367
+     - 0
+     - 4
+
+Every other run has no buffer fetch. Five cycles is the limit itself, so the
+RTL has no spare cycle on this path.
+
+To see the check fail, we built the bench against a copy of the RTL with one
+more register stage between the data macros and the queue's write port. The
+copy registers the read data and the read error once more in
+``ifu_loop_buffer``, delays the data-valid flag in ``ifu_fetch`` by the same
+cycle and allows one read in flight, so the function stays correct. The
+``loops`` run then passed every model check and failed on 28 reads, for
+example::
+
+    ERROR 3136392 edge 2667: loop-buffer read at edge 2662 loaded the slot registers at edge 2667: 6 cycles, limit 5
+
+Every other run passed, the ``ready`` run because its buffer reads always
+queue behind older bundles. The copy is not part of the repository.
+
+Checks seen to fail
+===================
+
+Each reset check was also run against a copy of the RTL with one fault put
+in, and every copy failed at least one run. The copies are not part of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Runs that failed
+     - First error
+   * - The update port register ignores ``rst_n``
+     - ``resets``
+     - Fetch follows the junk entry of the start block (``request for block
+       1fffa55 at edge 3238, expected block 1fffa66``)
+   * - Ring registers take a write during ``ring_rst_n``
+     - Every run
+     - CTRL reads 0 instead of its reset value after power-on
+   * - The BIST start detector's previous value resets to 0
+     - ``resets``, ``cold +order=clk``
+     - An engine starts after ``rst_n`` from a start bit left at 1
+   * - The BIST engine's fail map has no reset
+     - ``cold +order=together``, ``cold +order=ring``
+     - BIST_STATUS shows a fail bit after reset, from random contents only
+   * - The BIST engine's done bit has no reset
+     - ``resets``, ``cold +order=ring``
+     - BIST_STATUS still reads done after ``rst_n``, and 21 of the 23 status
+       sweeps read done again after idle
+   * - The redirect port register ignores ``rst_n``
+     - Every run
+     - A request appears after ``rst_n`` before any real redirect, from the
+       junk redirect
+
+What is not covered
+===================
+
+The simulations are zero-delay RTL runs in Verilator, so a synchronizer never
+goes metastable and the 15 status bits always cross on the same edge. The
+sweeps show that a reset at any cycle offset gives a legal sequence, but not
+what a skewed multi-bit capture would show. Random initialisation fills the
+register files too, which every cold run clears with a BIST before traffic.
+
+The interface states that a BIST start written while ``rst_n`` is low is
+ignored. A start whose ring edge falls after ``rst_n`` rises but before the
+next ``clk`` edge is ignored as well, because its synchronized bit reaches the
+start detector while the domain is still in reset. One a cycle later starts
+the engine. The interface does not state this, and the bench does not check
+it.
+
+The netlist runs of the sign-off command start from random and all-ones
+states as well. They were not run for this page.
