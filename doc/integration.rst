@@ -396,7 +396,7 @@ returns the predictor's current.
    * - A3
      - 127.922
      - 9.940
-     - VSS
+     - VDD
    * - B1
      - 27.922
      - 59.940

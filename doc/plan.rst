@@ -634,38 +634,55 @@ Power grid and bumps
 Signals route on M1 to M7. M8 and M9 carry a mesh of VDD, VSS and VDD_PRED,
 with VDD_PRED only over the partition, and the M1 rails reach the mesh
 through via stacks. The bump array is centred on the block at a 50 um pitch.
-On the outline above that gives three columns (x = 25.7, 75.7 and 125.7 um)
-and three rows (y = 8.3, 58.3 and 108.3 um). With the partition spanning x 0
-to 56 um and y 48.5 to 116.5 um, the two sites of the west column at y 58.3
-and 108.3 lie inside it, about 8 um from its nearest edges, and these two
-are VDD_PRED. The partition's outline and the array's origin are always
-chosen together to keep two sites, pads included, inside the partition.
+On the first outline (151.5 by 116.5 um) that gave three columns
+(x = 25.7, 75.7 and 125.7 um) and three rows (y = 8.3, 58.3 and 108.3 um).
+With the partition spanning x 0 to 56 um and y 48.5 to 116.5 um, the two
+sites of the west column at y 58.3 and 108.3 lie inside it, about 8 um from
+its nearest edges, and these two are VDD_PRED. The partition's outline and
+the array's origin are always chosen together to keep two sites, pads
+included, inside the partition.
 
-.. list-table:: Planned bump assignment, north row first
+.. list-table:: Bump assignment, north row first
    :header-rows: 1
 
    * - Row
      - West
      - Middle
      - East
-   * - North (y 108.3)
+   * - North (y 109.94)
      - VDD_PRED
      - VSS
      - VDD
-   * - Middle (y 58.3)
+   * - Middle (y 59.94)
      - VDD_PRED
      - VSS
-     - VDD
-   * - South (y 8.3)
+     - VSS
+   * - South (y 9.94)
      - VSS
      - VDD
-     - VSS
+     - VDD
 
-The sites beside the partition are VSS because VSS also returns the
-predictor's current. VDD and VSS share the other four, with VSS taking the
-odd one, which gives two VDD_PRED, four VSS and three VDD. We try this with
-the bump sites as sources on the first placed database, and widen the
-partition to hold VSS sites too if the top's drop needs it.
+On the built outline (155.844 by 119.88 um) the columns are at x 27.922,
+77.922 and 127.922 um and the rows at y 9.94, 59.94 and 109.94 um. The sites
+beside the partition (A1, B2 and C2) are VSS because VSS also returns the
+predictor's current. The first assignment gave the middle row's east site to
+VDD. We moved that VDD site to the south-east corner (A3) once the routed
+top showed where the current goes. The loop buffer under C3 (VDD) draws about
+40% of the block's power at peak as sign-off counts it, and its nearest other sites are B3 and
+C2. With B3 on VDD its VSS current had to travel 50 um or more to every VSS
+site, and sign-off's drop at peak power reached 4.1% in the loop buffer's
+channels. With B3 and C2 both on VSS that fell to 2.1%, and A3 on VDD serves
+the south-east, where A3 and B3 had both been VSS. This gives two VDD_PRED,
+four VSS and three VDD sites, as first planned.
+
+Over the loop buffer the M9 straps east of C3's pad are all VSS, because VDD
+reaches those cells on M8 from the pad while VSS must go 50 um south to B3.
+The channels between the loop-buffer macros get an M5 pair at each side and
+the top rows an extra M6 pair, because the clock buffers there otherwise drew
+their current along 5 um of M1 and M2 rail. The partition's M8 supply pins
+are written in pieces, one for each of its M7 straps, so that the top's
+analysis joins its current to the top's grid all along the pins and not at
+the partition's centre line only.
 
 The IR limit is 3% on each rail at 1.25 times peak-load power. Static drop
 scales with current, so that is 2.4% at peak-load power. A cell in the
@@ -674,6 +691,12 @@ partition sees the top's VSS drop added to its own, so we share the 2.4% as
 outside the loop buffer, with full bundles and the predictor read and written
 every cycle. The macros count as 3.0 mW for each 128x64 (12 mW on VDD_PRED)
 and 2.0 mW for each 64x64 (10 mW on VDD).
+
+Note that sign-off adds its per-macro figure to the power that the register
+files' Liberty views give for the workload. It therefore counts each 64x64 at
+6.7 mW and each 128x64 at 7.7 mW, and the macros at 66 of the block's 82 mW
+(run 17). The drops it reports are for that load, which is more than three
+times the macro power stated here.
 
 Clock tree
 ==========

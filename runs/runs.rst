@@ -309,3 +309,25 @@ cells of both levels, taps and macros over the top's core.
      - n/a
      - same layout, 0 differing polygons
      - n/a
+   * - :doc:`21_ir_trace_run17`
+     - ifu
+     - sign-off's IR network of run 17 solved again and traced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD 13.38 mV, VSS 24.26 mV reproduced
+     - n/a
+   * - :doc:`22_ir_attempts_on_run17`
+     - ifu
+     - 6_final of run 17 with grid and bump changes, sign-off's ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - best VDD 1.64%, VSS 2.07%
+     - n/a

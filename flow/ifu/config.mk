@@ -33,6 +33,7 @@ export CORE_AREA = 1.08 1.08 154.764 118.8
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/ifu/pdn_joins.tcl
+export BUMPS_CSV = $(PROJECT_DIR)/flow/ifu/bumps.csv
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ifu/clock_gates.tcl

@@ -53,8 +53,60 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
   -nets {VDD VSS}
+
+# Channels between the loop-buffer macros hold their clock and hold buffers,
+# on rails 5 um long that reach the grid through one M5 pair. Run 17 dropped
+# 13.4 mV on VDD and 22 mV on VSS at a clock buffer 3.7 um from that pair,
+# almost all of it along the M1 and M2 rails. Each side of a channel that is
+# more than 1.5 um from a core M5 pair gets a pair of its own.
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set rows_halo $::env(MACRO_ROWS_HALO_X)
+set register_files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend register_files [list [ord::dbu_to_microns [[$inst getBBox] xMin]] \
+      [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+  }
+}
+set register_files [lsort -real -index 0 $register_files]
+set channel_pairs {}
+foreach west [lrange $register_files 0 end-1] east [lrange $register_files 1 end] {
+  set rows_left [expr {[lindex $west 1] + $rows_halo}]
+  set rows_right [expr {[lindex $east 0] - $rows_halo}]
+  if {$rows_right - $rows_left < 1.0} {
+    continue
+  }
+  set core_pairs {}
+  for {set x [expr {$core_left + 0.3}]} {$x < $core_right} {set x [expr {$x + 5.4}]} {
+    if {$x + 0.312 > $rows_left && $x < $rows_right} {
+      lappend core_pairs $x
+    }
+  }
+  foreach side [list [expr {$rows_left + 0.2}] [expr {$rows_right - 0.512}]] {
+    set covered 0
+    foreach x $core_pairs {
+      if {abs($x - $side) < 1.5} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend channel_pairs $side
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+        -offset [expr {$side - $core_left}] -number_of_straps 1
+    }
+  }
+}
+puts "Loop-buffer channels: M5 pairs added at $channel_pairs"
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -nets {VDD VSS}
+
+# The core pitch leaves the top two rows 1.3 to 3.6 um of M5 from the last
+# M6 pair, and the channels' clock buffers sit there. So one more pair runs
+# just under the core's top edge.
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {$core_top - $core_bottom - 1.2}] -number_of_straps 1 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 \
   -nets {VDD VSS}
 # M8 and M9 carry no signals, so their straps take the layers' 2 um maximum

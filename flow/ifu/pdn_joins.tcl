@@ -61,9 +61,20 @@ if {[$partition_inst getOrient] ne "R0"} {
 lassign [$partition_inst getOrigin] origin_x origin_y
 set m8_joins 0
 set m8_pins 0
+
+# The partition's pins come in pieces along each strap, and only the east
+# end of each is joined.
+set pin_east 0
 foreach mpin [[[$partition_inst getMaster] findMTerm VSS] getMPins] {
   foreach geometry [$mpin getGeometry] {
-    if {[[$geometry getTechLayer] getName] ne "M8"} {
+    if {[[$geometry getTechLayer] getName] eq "M8"} {
+      set pin_east [expr {max($pin_east, [$geometry xMax])}]
+    }
+  }
+}
+foreach mpin [[[$partition_inst getMaster] findMTerm VSS] getMPins] {
+  foreach geometry [$mpin getGeometry] {
+    if {[[$geometry getTechLayer] getName] ne "M8" || [$geometry xMax] != $pin_east} {
       continue
     }
     incr m8_pins
@@ -112,3 +123,5 @@ if {$joins == 0 || $pins == 0} {
   error "pdn_joins.tcl: $joins VSS joins and $pins VDD_PRED pins"
 }
 puts "Partition supply: $joins VSS joins, $pins VDD_PRED pins"
+
+source $::env(PROJECT_DIR)/flow/ifu/pdn_loop_buffer.tcl

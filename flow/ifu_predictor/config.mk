@@ -19,6 +19,7 @@ export DIE_AREA = 0 0 60.48 69.12
 export CORE_AREA = 1.08 1.08 59.4 68.04
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu_predictor/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ifu_predictor/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ifu_predictor/pin_segments.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu_predictor/pins.tcl
