@@ -14,22 +14,17 @@ set m8 [$tech findLayer M8]
 foreach name {VSS VDD_PRED} {
   set net [$block findNet $name]
 
-  # centres of the rail's M7 straps
-  set centres {}
+  # the rail's M7 straps
+  set m7_straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m7} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend m7_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
       }
     }
   }
-  set centres [lsort -integer -unique $centres]
-  if {[llength $centres] < 2} {
-    error "pin_segments.tcl: $name has [llength $centres] M7 straps"
-  }
-  set cuts {}
-  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
-    lappend cuts [expr {($left + $right) / 2}]
+  if {[llength $m7_straps] < 2} {
+    error "pin_segments.tcl: $name has [llength $m7_straps] M7 straps"
   }
 
   set bterm [$block findBTerm $name]
@@ -51,6 +46,19 @@ foreach name {VSS VDD_PRED} {
       odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
       continue
     }
+    # cut halfway between the M7 straps that reach this pin
+    set centres {}
+    foreach strap $m7_straps {
+      lassign $strap centre bottom top
+      if {$bottom <= $y0 && $top >= $y1} {
+        lappend centres $centre
+      }
+    }
+    set centres [lsort -integer -unique $centres]
+    set cuts {}
+    foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+      lappend cuts [expr {($left + $right) / 2}]
+    }
     set left $x0
     foreach cut [concat $cuts [list $x1]] {
       if {$cut <= $left || $cut > $x1} {
@@ -62,5 +70,5 @@ foreach name {VSS VDD_PRED} {
     }
   }
   $bpin setPlacementStatus $status
-  puts "Pin segments: $name in $pieces pieces at [llength $centres] M7 straps"
+  puts "Pin segments: $name in $pieces pieces"
 }
