@@ -669,10 +669,12 @@ predictor's current. The first assignment gave the middle row's east site to
 VDD. We moved that VDD site to the south-east corner (A3) once the routed
 top showed where the current goes. The loop buffer under C3 (VDD) draws about
 40% of the block's power at peak as sign-off counts it, and its nearest other sites are B3 and
-C2. With B3 on VDD its VSS current had to travel 50 um or more to every VSS
-site, and sign-off's drop at peak power reached 4.1% in the loop buffer's
-channels. With B3 and C2 both on VSS that fell to 2.1%, and A3 on VDD serves
-the south-east, where A3 and B3 had both been VSS. This gives two VDD_PRED,
+C2. With B3 on VDD the VSS current of its east half had to travel 50 um or
+more to a VSS site, and sign-off's drop at peak power reached 4.1% in the
+loop buffer's channels. With B3 and C2 both on VSS, the channel straps and
+the M9 move below, it fell to an estimated 2.1% (run 22, still over the
+limit), and A3 on VDD serves the south-east, where A3 and B3 had both been
+VSS. This gives two VDD_PRED,
 four VSS and three VDD sites, as first planned.
 
 Over the loop buffer the M9 straps east of C3's pad are all VSS, because VDD
@@ -694,9 +696,9 @@ and 2.0 mW for each 64x64 (10 mW on VDD).
 
 Note that sign-off adds its per-macro figure to the power that the register
 files' Liberty views give for the workload. It therefore counts each 64x64 at
-6.7 mW and each 128x64 at 7.7 mW, and the macros at 66 of the block's 82 mW
-(run 17). The drops it reports are for that load, which is more than three
-times the macro power stated here.
+6.7 mW and each 128x64 at 7.7 mW, 64 mW for the nine against the 22 mW
+stated here, in a block total of 82 mW (run 17). The drops it reports are
+for that load.
 
 Clock tree
 ==========

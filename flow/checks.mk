@@ -26,7 +26,7 @@ CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITC
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf
+.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -124,3 +124,24 @@ check-clock-skew:
 	{ printf "%-14s %-6s %-9s %-24s %6s %5s %9s %9s %9s %8s %8s\n" view corner clock sinks pins unclocked \
 	    min_ps mean_ps max_ps skew_ps ocv_ps; cat $(SKEW_OUT)/*_SS.txt $(SKEW_OUT)/*_FF.txt; } > $(SKEW_OUT)/clock_skew.txt
 	cat $(SKEW_OUT)/clock_skew.txt
+
+# IR feed points of both levels, from the top's floorplan: `make ir-sources`
+# writes the committed files, and check-ir-sources fails when they are stale
+IR_SOURCES_ODB = $(CHECK_TOP)/2_floorplan.odb
+IR_SOURCES_OUT ?= signoff
+ir-sources:
+	$(call check_need,ir_sources,$(wildcard $(IR_SOURCES_ODB)),top floorplan)
+	mkdir -p $(IR_SOURCES_OUT) build/checks
+	printf 'read_db %s\nsource scripts/ir_sources.tcl\n' $(IR_SOURCES_ODB) > build/checks/ir_sources_top.tcl
+	printf 'read_db %s\nsource scripts/partition_ir_sources.tcl\n' $(IR_SOURCES_ODB) > build/checks/ir_sources_partition.tcl
+	BUMPS_CSV=flow/ifu/bumps.csv SOURCES_TOML=$(IR_SOURCES_OUT)/ifu.sources.toml \
+	  $(CHECK_OPENROAD) build/checks/ir_sources_top.tcl
+	SOURCES_TOML=$(IR_SOURCES_OUT)/ifu_predictor.sources.toml \
+	  $(CHECK_OPENROAD) build/checks/ir_sources_partition.tcl
+
+check-ir-sources:
+	mkdir -p build/checks/ir_sources
+	$(MAKE) ir-sources IR_SOURCES_OUT=build/checks/ir_sources
+	diff -q build/checks/ir_sources/ifu.sources.toml signoff/ifu.sources.toml
+	diff -q build/checks/ir_sources/ifu_predictor.sources.toml signoff/ifu_predictor.sources.toml
+	@echo "PASS ir_sources: both levels' feed points match the top's floorplan"

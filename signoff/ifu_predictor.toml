@@ -1,4 +1,4 @@
-include = "signoff/ifu_predictor.limits.toml"
+include = ["signoff/ifu_predictor.limits.toml", "signoff/ifu_predictor.sources.toml"]
 design = "designs/ifu_predictor.json"
 patience = 3
 

@@ -112,6 +112,7 @@ foreach strap $straps {
     }
   }
   if {$crossings eq {}} {
+    puts "Loop buffer: M9 strap at x [ord::dbu_to_microns $x0] crosses no VSS M8 strap and stays VDD"
     continue
   }
 
