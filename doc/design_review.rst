@@ -195,3 +195,85 @@ the IFU interface.
        the cut, and execute removes that entry.
      - Testbench run badcut
      - passes (signoff bench, badcut run, including bundles that cross into the cutting block)
+
+Bump map and supply grid change
+-------------------------------
+
+The change of the bump assignment (A3 to VDD), the loop-buffer grid and the
+partition's pin pieces was checked against the requirements before the top
+was routed with it, by a reviewer with no part in it, on run 17's routed
+database and the new floorplan grid.
+
+.. list-table:: Findings on the supply change
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - The committed IR feed points were not regenerated for the new map,
+       so sign-off would still have fed VSS at A3 (24 of 152 points).
+     - high
+     - ``make ir-sources`` writes both levels' feed points from the top's
+       floorplan, and ``check-ir-sources`` in ``make signoff`` fails when
+       the committed files differ. It failed on the stale file.
+     - check-ir-sources
+     - run 23
+   * - 2
+     - The pin pieces change the top's model, not the metal. The top joins
+       the partition's current to each piece at one node, so in run 22
+       nearly all of it left by the east piece, while the partition's own
+       check fed every pin as an ideal source. One 1.6 um pin is 14.6 ohm
+       end to end, and the drop along it was counted at neither level.
+     - high
+     - The partition's IR check is fed only where the top lands on its
+       pins: the V8 arrays of the top's M9 straps over it and the M8 joins
+       at each VSS pin's east end. On run 14's layout it reads 0.38% and
+       0.39% with those feeds (limit 0.6%).
+     - Partition sign-off, ir
+     - run 23
+   * - 3
+     - The first pin script cut each pin at every M7 strap of its rail,
+       including straps that never reach that pin, so the flow's abstract
+       was not the one run 22 measured.
+     - medium
+     - Each pin is cut only at the M7 straps that reach it. Run 23 measures
+       the flow's own abstract.
+     - Top sign-off, ir
+     - run 23
+   * - 4
+     - The plan credited the fall to 2.1% to the bump change alone and left
+       out that 2.07% still misses 1.8% and is an estimate.
+     - medium
+     - Plan text corrected.
+     - Plan, Power grid and bumps
+     - fixed
+   * - 5
+     - One VDD M9 strap east of C3's pad (x 153.3 um) stays VDD because no
+       VSS M8 strap spans it, and the script said nothing. The moved straps
+       and the channel M5 pairs run the block's full height.
+     - low
+     - The script now reports each strap it leaves. The full-height straps
+       are kept, since M9 and M5 straps cannot end on the loop buffer's
+       edge without leaving stubs.
+     - Floorplan log
+     - run 23
+   * - 6
+     - The plan gave the macros as more than three times the stated power
+       and the loop buffer's VSS as 50 um from every VSS site. Sign-off's
+       tables give 64.4 mW against 22 mW, and C2 is 16.7 um from the loop
+       buffer's west edge.
+     - low
+     - Plan text corrected.
+     - Plan, Power grid and bumps
+     - fixed
+   * - 7
+     - The pending row for IR still described run 17.
+     - low
+     - Row rewritten with run 23's figures.
+     - signoff/pending
+     - run 23
