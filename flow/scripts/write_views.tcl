@@ -23,15 +23,147 @@ if {$tree_built} {
 }
 read_sdc $::env(IFU_SDC)
 
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} else {
-  estimate_parasitics -placement
+# OpenSTA keeps the reduced port nets of the first load it timed, so this is
+# done again whenever the output load changes.
+proc load_parasitics {} {
+  set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+load_parasitics
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Boundary arcs measured here replace write_timing_model's, for two reasons.
+# write_timing_model leaves out set_timing_derate, and the top derates only
+# the view's delay arcs, never its checks, so the partition's OCV and the
+# register files' 10% went missing on every path into the partition. Its
+# checks are also single numbers at an ideal edge, whereas the top drives the
+# pins with 20 to 100 ps. Both are measured again over the transitions at the
+# data pin and at clk, with the SDC's derates in place.
+set clock_ports {}
+set clock_pin {}
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  dict set clock_pin [get_name $clock] $source
+  lappend clock_ports [get_ports $source]
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni [concat [dict values $clock_pin] {VDD VDD_PRED VSS}]} {
+    lappend data_inputs $port
+  }
+}
+set outputs [all_outputs]
+set clock_slews {5 20 40 80}
+set data_slews {5 20 40 80 160 320}
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+# A check arc is data path minus capture clock plus the register's own check,
+# taken over every endpoint that the pin reaches, for each capturing clock.
+proc worst_check {port edge side} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -${edge}_from $port \
+                 -group_path_count 20 -endpoint_path_count 1] {
+    set capture [get_property $end endpoint_clock]
+    if {(![$end is_check] && ![$end is_path_delay]) || $capture eq "NULL"} {
+      continue
+    }
+    set start [get_property [lindex [get_property $end points] 0] arrival]
+    set data [expr {[$end data_arrival_time] * 1e12 - $start}]
+    set clock [expr {[$end target_clk_delay] * 1e12}]
+    set check [expr {[$end margin] * 1e12}]
+    if {$side eq "max"} {
+      set value [expr {$data - $clock + $check}]
+    } else {
+      set value [expr {$clock + $check - $data}]
+    }
+    set related [dict get $::clock_pin [get_name $capture]]
+    if {![dict exists $worst $related] || $value > [dict get $worst $related]} {
+      dict set worst $related $value
+    }
+  }
+  return $worst
+}
+
+# The clock transition only moves the capture clock, so its effect adds to
+# the data transition's. Each check is measured along one row and one column
+# of its table and the rest is filled in from them, which on the partition
+# is within 0.3 ps of measuring every point and three times faster.
+set middle_clock 20
+set middle_data 40
+set points {}
+foreach data_slew $data_slews {
+  lappend points [list $middle_clock $data_slew]
+}
+foreach clock_slew $clock_slews {
+  if {$clock_slew != $middle_clock} {
+    lappend points [list $clock_slew $middle_data]
+  }
+}
+
+set checks {}
+foreach point $points {
+  lassign $point clock_slew data_slew
+  set_input_transition $clock_slew $clock_ports
+  set_input_transition $data_slew $data_inputs
+  foreach port $data_inputs {
+    foreach edge {rise fall} {
+      foreach side {max min} type {setup_rising hold_rising} {
+        dict for {related value} [worst_check $port $edge $side] {
+          dict lappend checks "[get_name $port] $type $related" $edge $data_slew $clock_slew $value
+        }
+      }
+    }
+  }
+}
+
+# The top derates the view's clock-to-output arcs by its own 5%, so they are
+# written at the late arrival divided by that factor, and a register file's
+# further 5% stays in them. Like write_timing_model's own arcs, they end at
+# the pin's driver, since the top times the whole net from there. The top's
+# hold checks take the same arc, from the slowest path, and OpenSTA does not
+# use a second arc between the same pins for them, so hold on these paths is
+# left to flat timing.
+set top_late_derate 1.05
+set_input_transition 0 $data_inputs
+set outputs_measured {}
+foreach load $loads {
+  set_load $load $outputs
+  load_parasitics
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        set end ""
+        foreach path [find_timing_paths -path_delay max -${edge}_to $port -endpoint_path_count 5] {
+          if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
+            set end $path
+            break
+          }
+        }
+        if {$end eq ""} {
+          continue
+        }
+        set related [dict get $clock_pin [get_name [get_property $end startpoint_clock]]]
+        set driver [lindex [get_property $end points] end-1]
+        set delay [expr {[get_property $driver arrival] / $top_late_derate}]
+        set slew [get_property [get_property $driver pin] slew_max_$edge]
+        dict lappend outputs_measured "[get_name $port] $related" $edge $clock_slew $load $delay $slew
+      }
+    }
+  }
+}
+
+# The view's structure, pin capacitances and clock-tree arcs come from
+# write_timing_model, at the SDC's own load and an ideal edge everywhere.
+set_input_transition 0 [all_inputs]
+set_load 10 $outputs
+load_parasitics
 set lib_file $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   -cell_name $::env(DESIGN_NAME) $lib_file
@@ -74,6 +206,142 @@ foreach rail {VDD VDD_PRED VSS} {
 if {!$tree_built} {
   set library [drop_groups $library {timing\(\)} _clock_tree_path]
 }
+
+# measured tables, one row a first index
+proc table {name template rows} {
+  set lines {}
+  foreach row $rows {
+    lappend lines "\"[join [lmap value $row {format %.4f $value}] {, }]\""
+  }
+  return "        $name\($template\) \{\n          values([join $lines ", \\\n                 "]);\n        \}\n"
+}
+
+# rows of value, first index outer
+proc grid {samples first second} {
+  set rows {}
+  foreach a $first {
+    set row {}
+    foreach b $second {
+      lappend row [dict get $samples "$a $b"]
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+proc check_group {related type samples data_slews clock_slews} {
+  set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : $type;\n"
+  foreach edge {rise fall} {
+    append text [table ${edge}_constraint boundary_check \
+      [grid [dict get $samples $edge] $data_slews $clock_slews]]
+  }
+  return "$text      \}\n"
+}
+
+proc delay_group {related samples clock_slews loads} {
+  set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
+  foreach edge {rise fall} {
+    set delays {}
+    set slews {}
+    dict for {key pair} [dict get $samples $edge] {
+      dict set delays $key [lindex $pair 0]
+      dict set slews $key [lindex $pair 1]
+    }
+    append text [table cell_$edge boundary_delay [grid $delays $clock_slews $loads]]
+    append text [table ${edge}_transition boundary_delay [grid $slews $clock_slews $loads]]
+  }
+  return "$text      \}\n"
+}
+
+# sample dictionaries: edge, then "first second" index, then value
+set check_tables {}
+dict for {key samples} $checks {
+  foreach {edge data_slew clock_slew value} $samples {
+    dict set check_tables $key $edge "$data_slew $clock_slew" $value
+  }
+  foreach edge [dict keys [dict get $check_tables $key]] {
+    set measured [dict get $check_tables $key $edge]
+    set center [dict get $measured "$middle_data $middle_clock"]
+    foreach data_slew $data_slews {
+      foreach clock_slew $clock_slews {
+        if {![dict exists $measured "$data_slew $clock_slew"]} {
+          dict set check_tables $key $edge "$data_slew $clock_slew" [expr {
+            [dict get $measured "$data_slew $middle_clock"]
+            + [dict get $measured "$middle_data $clock_slew"] - $center}]
+        }
+      }
+    }
+  }
+}
+set delay_tables {}
+dict for {key samples} $outputs_measured {
+  foreach {edge clock_slew load delay slew} $samples {
+    dict set delay_tables $key $edge "$clock_slew $load" [list $delay $slew]
+  }
+}
+
+# templates beside write_timing_model's own
+set templates "  lu_table_template(boundary_check) \{
+    variable_1 : constrained_pin_transition;
+    variable_2 : related_pin_transition;
+    index_1(\"[join $data_slews {, }]\");
+    index_2(\"[join $clock_slews {, }]\");
+  \}
+  lu_table_template(boundary_delay) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[join $clock_slews {, }]\");
+    index_2(\"[join $loads {, }]\");
+  \}
+"
+set first_template [string first "  lu_table_template(" $library]
+set library [string range $library 0 [expr {$first_template - 1}]]$templates[string range $library $first_template end]
+
+# Every timing group but the clock-tree arcs is written again. A pin whose
+# group has no measurement stops the view, since the top would otherwise
+# time it with write_timing_model's arc.
+set rewritten ""
+set from 0
+set replaced 0
+while {[regexp -indices -start $from {timing\(\) \{} $library found]} {
+  set open [lindex $found 1]
+  set depth 0
+  for {set i $open} {$i < [string length $library]} {incr i} {
+    switch -- [string index $library $i] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { break } }
+    }
+  }
+  set start [lindex $found 0]
+  set line_start [expr {[string last "\n" $library $start] + 1}]
+  set group [string range $library $start $i]
+  regexp {timing_type : (\w+);} $group -> type
+  set related ""
+  regexp {related_pin : "([^"]+)";} $group -> related
+  set pin_at [string last {pin("} $library $start]
+  regexp -start $pin_at {pin\("([^"]+)"\)} $library -> pin
+  append rewritten [string range $library $from [expr {$line_start - 1}]]
+  if {[string match *_clock_tree_path $type]} {
+    append rewritten [string range $library $line_start $i]
+  } elseif {$type eq "rising_edge"} {
+    if {![dict exists $delay_tables "$pin $related"]} {
+      error "write_views: no clock-to-output measured for $pin from $related"
+    }
+    append rewritten [string trimright [delay_group $related [dict get $delay_tables "$pin $related"] \
+      $clock_slews $loads]]
+    incr replaced
+  } else {
+    if {![dict exists $check_tables "$pin $type $related"]} {
+      error "write_views: no $type measured for $pin against $related"
+    }
+    append rewritten [string trimright [check_group $related $type \
+      [dict get $check_tables "$pin $type $related"] $data_slews $clock_slews]]
+    incr replaced
+  }
+  set from [expr {$i + 1}]
+}
+set library "$rewritten[string range $library $from end]"
+puts "write_views: $corner, $replaced boundary arcs measured with derates and transitions"
 
 set stream [open $lib_file w]
 puts -nonewline $stream $library
