@@ -50,12 +50,12 @@ export IFU_SCAN_BY_GATE = 1
 
 # setup ECO in the final stage (flow/scripts/eco_vt.tcl): SLVT twins on the
 # worst paths to endpoints under 10 ps at SS, none that leaves a fast-corner
-# hold path under 5 ps. Paths into the partition take 45 ps: on run 16's
-# database the partition's timing view gave ic_req_ready to the gshare
-# table's read address +27.1 ps, and flat timing of both levels -12.0 ps
-# after the first ECO.
+# hold path under 5 ps. Paths into the partition take no extra margin: with
+# the partition's views measured under derates and real transitions, the
+# view and flat timing of both levels agree within 1.1 ps at SS on every pin
+# into it (run 24), where the old views read up to 68.5 ps optimistic.
 export IFU_ECO_SETUP_MARGIN = 10
-export IFU_ECO_BOUNDARY_MARGIN = 45
+export IFU_ECO_BOUNDARY_MARGIN = 10
 export IFU_ECO_HOLD_MARGIN = 5
 
 # GDS merge
