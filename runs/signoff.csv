@@ -1,8 +1,8 @@
 name,figure,value
 ifu,bench_bundles_per_cycle,1
 ifu,bench_taken_branch_bubbles,1
-ifu,bench_workload_end_ns,13830
-ifu,bench_workload_start_ns,8380
+ifu,bench_workload_end_ns,13047
+ifu,bench_workload_start_ns,7964
 ifu,cell_area_um2,5801.24
 ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
@@ -17,8 +17,8 @@ ifu,synth_cells,35932
 ifu,timed_endpoints,37493
 ifu,wire_length_um,295710
 ifu_predictor,bench_taken_branch_bubbles,1
-ifu_predictor,bench_workload_end_ns,13830
-ifu_predictor,bench_workload_start_ns,8380
+ifu_predictor,bench_workload_end_ns,13047
+ifu_predictor,bench_workload_start_ns,7964
 ifu_predictor,cell_area_um2,727.892
 ifu_predictor,core_area_um2,3905.11
 ifu_predictor,die_area_um2,4180.38
