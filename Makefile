@@ -126,8 +126,10 @@ OWN_CHECKS = check-ir-sources check-four-state check-isolation check-scan-shift 
   check-utilization check-upf check-flat-timing check-idle-power
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff:
+	$(MAKE) final LEVEL=ifu
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/ifu_predictor.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ifu_predictor || status=1; \
 	signoff run signoff/ifu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ifu || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \

@@ -224,14 +224,22 @@ done
 # Liberty and LEF
 # One session a corner through the flow's view script, which reads that
 # corner alone. The views are written in the flow's own mode, with the test
-# controls free, so the models keep the scan ports' arcs.
-for corner in slow:SS typical:TT fast:FF; do
-  name=${corner%:*}
-  timeout 1800 make -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/ifu/config.mk" \
+# controls free, so the models keep the scan ports' arcs. Measuring the
+# boundary arcs of the top takes about 25 minutes a corner, so the three
+# sessions run side by side.
+pids=()
+for corner in slow typical fast; do
+  timeout 3600 make -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/ifu/config.mk" \
     WORK_HOME="$work/orfs" RESULTS_DIR="$top" BLOCK_VIEWS="$partition_views" IFU_SDC="$view_sdc" \
     NUM_CORES="$threads" run RUN_SCRIPT="$PWD/flow/scripts/write_views.tcl" \
-    CORNERS=$name VIEW_STAGE=6_final RUN_LOG_NAME_STEM=views_$name > "$work/views_$name.log" 2>&1 \
-    || fail "views at $name, see $work/views_$name.log"
+    CORNERS=$corner VIEW_STAGE=6_final RUN_LOG_NAME_STEM=views_$corner > "$work/views_$corner.log" 2>&1 &
+  pids+=($!)
+done
+for index in 0 1 2; do
+  wait "${pids[$index]}" || fail "views, see $work/views_*.log"
+done
+for corner in slow:SS typical:TT fast:FF; do
+  name=${corner%:*}
   [ -s "$work/orfs/views/ifu_$name.lib" ] || fail "no Liberty view at $name"
   cp "$work/orfs/views/ifu_$name.lib" "$stage/ifu_${corner#*:}.lib"
   record "ifu_${corner#*:}.lib" "$top_run" "flow/scripts/write_views.tcl, ${corner#*:} alone"
