@@ -331,3 +331,14 @@ cells of both levels, taps and macros over the top's core.
      - n/a
      - best VDD 1.64%, VSS 2.07%
      - n/a
+   * - :doc:`24_partition_views_vs_flat`
+     - both
+     - partition views against flat timing on run 17's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - into the partition within 1.1 ps at SS (was 68.5)
+     - n/a

@@ -229,18 +229,18 @@ proc grid {samples first second} {
   return $rows
 }
 
-proc check_group {related type samples data_slews clock_slews} {
+proc check_group {related type edges samples data_slews clock_slews} {
   set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : $type;\n"
-  foreach edge {rise fall} {
+  foreach edge $edges {
     append text [table ${edge}_constraint boundary_check \
       [grid [dict get $samples $edge] $data_slews $clock_slews]]
   }
   return "$text      \}\n"
 }
 
-proc delay_group {related samples clock_slews loads} {
+proc delay_group {related edges samples clock_slews loads} {
   set text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
-  foreach edge {rise fall} {
+  foreach edge $edges {
     set delays {}
     set slews {}
     dict for {key pair} [dict get $samples $edge] {
@@ -303,6 +303,7 @@ set library [string range $library 0 [expr {$first_template - 1}]]$templates[str
 set rewritten ""
 set from 0
 set replaced 0
+set dropped 0
 while {[regexp -indices -start $from {timing\(\) \{} $library found]} {
   set open [lindex $found 1]
   set depth 0
@@ -318,30 +319,48 @@ while {[regexp -indices -start $from {timing\(\) \{} $library found]} {
   regexp {timing_type : (\w+);} $group -> type
   set related ""
   regexp {related_pin : "([^"]+)";} $group -> related
+  set edges {}
+  foreach edge {rise fall} {
+    if {[regexp "${edge}_constraint\\(|cell_${edge}\\(" $group]} {
+      lappend edges $edge
+    }
+  }
   set pin_at [string last {pin("} $library $start]
   regexp -start $pin_at {pin\("([^"]+)"\)} $library -> pin
   append rewritten [string range $library $from [expr {$line_start - 1}]]
   if {[string match *_clock_tree_path $type]} {
     append rewritten [string range $library $line_start $i]
   } elseif {$type eq "rising_edge"} {
-    if {![dict exists $delay_tables "$pin $related"]} {
-      error "write_views: no clock-to-output measured for $pin from $related"
+    foreach edge $edges {
+      if {![dict exists $delay_tables "$pin $related" $edge]} {
+        error "write_views: no clock-to-output measured for $pin from $related, $edge"
+      }
     }
-    append rewritten [string trimright [delay_group $related [dict get $delay_tables "$pin $related"] \
-      $clock_slews $loads]]
+    append rewritten [string trimright [delay_group $related $edges \
+      [dict get $delay_tables "$pin $related"] $clock_slews $loads]]
     incr replaced
   } else {
-    if {![dict exists $check_tables "$pin $type $related"]} {
-      error "write_views: no $type measured for $pin against $related"
+    # A check with no timed path behind it (a false path in the SDC) is
+    # left out, since write_timing_model's arc would time what the SDC does not.
+    set measured 1
+    foreach edge $edges {
+      if {![dict exists $check_tables "$pin $type $related" $edge]} {
+        set measured 0
+      }
     }
-    append rewritten [string trimright [check_group $related $type \
-      [dict get $check_tables "$pin $type $related"] $data_slews $clock_slews]]
-    incr replaced
+    if {$measured} {
+      append rewritten [string trimright [check_group $related $type $edges \
+        [dict get $check_tables "$pin $type $related"] $data_slews $clock_slews]]
+      incr replaced
+    } else {
+      puts "write_views: $corner, $type of $pin against $related has no timed path and is left out"
+      incr dropped
+    }
   }
   set from [expr {$i + 1}]
 }
 set library "$rewritten[string range $library $from end]"
-puts "write_views: $corner, $replaced boundary arcs measured with derates and transitions"
+puts "write_views: $corner, $replaced boundary arcs measured with derates and transitions, $dropped left out"
 
 set stream [open $lib_file w]
 puts -nonewline $stream $library
