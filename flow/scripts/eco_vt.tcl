@@ -166,6 +166,51 @@ for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
     break
   }
 }
+
+# slew: the driver of each pin over 95% of its limit takes its SLVT twin
+# Run 23 left 28 loads of one BUFx10 13 ps over the 320 ps limit at FF in
+# sign-off, after the flow's repair had aimed 10% under it.
+set limit [expr {0.95 * 320}]
+set_max_transition $limit [current_design]
+set report [file join $::env(RESULTS_DIR) eco_vt_slew.txt]
+report_check_types -max_slew -violators > $report
+set stream [open $report]
+set lines [split [read $stream] \n]
+close $stream
+file delete $report
+set drivers {}
+foreach line $lines {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [$driver instance]
+    dict set drivers [get_full_name $inst] $inst
+  }
+}
+set slew_swaps 0
+dict for {name inst} $drivers {
+  set master [get_property $inst ref_name]
+  set twin [::eco_vt_twin $master]
+  if {$twin eq "" || [::eco_vt_clock_cell $name $master]} {
+    continue
+  }
+  replace_cell $inst $twin
+  if {[::eco_vt_hold_slack $inst] < $::eco_vt_hold_margin} {
+    replace_cell $inst $master
+    incr ::eco_vt_undone
+    continue
+  }
+  lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master $twin]
+  incr slew_swaps
+}
+puts "ECO slew: [dict size $drivers] drivers of pins over [format %.0f $limit] ps, $slew_swaps swapped"
+::eco_vt_report "after the slew swaps"
+
 puts "ECO: [llength $::eco_vt_swapped] cells swapped to SLVT, $::eco_vt_undone undone for hold,\
   $::eco_vt_skipped left for hold"
 # one line a swap: instance, old cell, new cell
