@@ -342,3 +342,14 @@ cells of both levels, taps and macros over the top's core.
      - n/a
      - into the partition within 1.1 ps at SS (was 68.5)
      - n/a
+   * - :doc:`23_both_levels_supply_rebuild`
+     - both
+     - 6_final, setup and slew ECO, whole sign-off
+     - +8.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,840 um2 top cells
+     - 35,932 and 4,860 (synthesis)
+     - see README
