@@ -442,11 +442,11 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 17:
-   top VDD 1.91%, VSS 3.47%, VDD_PRED 0.17%; partition 0.39% (run 14).
-   Adding both levels, that leaves the chip 0.49 points of the 2.4% on VDD
-   and 1.84 points on VDD_PRED, and nothing on VSS, which is over by
-   1.46 points.
+   Measured figures of run 23, at sign-off's load (the register files at
+   their Liberty power plus 2.0 or 3.0 mW each): top VDD 1.66%, VSS 2.09%,
+   VDD_PRED 0.09%; partition VDD_PRED 0.38%, VSS 0.39%. Adding both levels,
+   that leaves the chip 0.74 points of the 2.4% on VDD and 1.93 points on
+   VDD_PRED. VSS is over by 0.08 points, and the top's VSS share is not met.
 
 Any drop in front of the bumps (package, bumps and the chip's own grid)
 comes out of what is left.

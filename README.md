@@ -10,7 +10,7 @@ files (gshare table and a two-way BTB).
 
 ![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 17 with its power grid and wiring
+The picture is the routed top of run 23 with its power grid and wiring
 hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
 The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
 with its gshare and BTB register files, and the loop buffer's tag and data
@@ -20,19 +20,46 @@ approximate. The prefetch queue lies below the loop buffer, the boundary
 tree in the middle, and the aligner and slot router toward the issue ports
 on the south edge, with fetch control west of them below the partition.
 
-**Status: not signed off.** The partition is signed off (SIGNOFF PASS, runs
-14 and 19). The top is routed to GDS, and its whole sign-off run (run 17,
-with the setup ECO and the flow files of commit 1441e35) passes 28 checks
-and is open on static IR alone (VDD 1.91%, VSS 3.47% against 1.8%). Setup
-is +4.8 ps at SS and hold +3.7 ps at FF. Every one of the project's own
-checks passes on run 17's final netlists, flat timing of both levels
-included. The IR miss and what was tried against it are in
-runs/16_top_leaf_order_signoff.rst, runs/18_partition_widening_trial.rst and
-the `ifu:ir` row of `signoff/pending`, which lists every open item. Only
-SIGNOFF PASS at both levels is a sign-off.
+**Status: release 1.0, not signed off.** The partition `ifu_predictor` is
+signed off (SIGNOFF PASS, run 23). The top `ifu` is routed to GDS, and its
+sign-off run (run 23) passes 27 checks with two open: static IR on VSS
+(2.09% against 1.8%, in the loop buffer's east channel) and slew at FF on
+one high-fanout net (0.33 ns against 0.32 ns). VDD (1.66%) and VDD_PRED
+(0.09%) are within their limits, and setup (+8.4 ps at SS) and hold (+9.5 ps
+at FF) are met in every mode. Both open items, with their figures and
+causes, are in `signoff/pending`, which lists every open item. Only SIGNOFF
+PASS at both levels is a sign-off.
+
+Note that sign-off counts each register file at its Liberty power for the
+workload plus the 2.0 or 3.0 mW of the locked limits (6.7 mW for a 64x64,
+7.7 mW for a 128x64), 64 mW for the nine macros where the specification
+counts 22 mW. The IR figures are for sign-off's load.
 
 **RTL freeze:** the RTL is frozen at commit 0cfad85, the last commit that
 changed rtl/. Later changes are to the flow, the testbench and the checks.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, built by `make signoff` in a fresh
+clone (run 23). It contains:
+
+* the RTL of both levels, the testbench with its reference model, the reset
+  cases of the specification and the loop-buffer latency assertion;
+* constraints for the three modes, the UPF, and the flow of both levels from
+  synthesis to GDS, with the setup and slew ECO in the top's final stage;
+* the hand-off folder (`make handoff`): GDS and LEF of `ifu`, its Liberty at
+  SS, TT and FF, the netlists, SPEF a corner, plain SDC a mode, the UPF, the
+  bump assignment and a manifest;
+* the integration notes (doc/integration.rst) and the test plan
+  (doc/test_plan.rst).
+
+The verdicts of that run:
+
+VERDICTS
+
+The pending list as released:
+
+PENDING
 
 ## Targets
 
@@ -42,23 +69,25 @@ Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 00, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 (one more proved equivalent) | run 17 |
-| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 14, new bench |
-| Line and branch coverage | 90% | passes | runs 14, 17 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +4.8 ps (after the setup ECO; -26.9 ps before it) | runs 14, 17 |
-| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +3.7 ps | runs 14, 17 |
-| SLVT share of standard cells | at most 32% | top 9.6%, partition 20.7%, both 11.0% (final) | run 17, own script |
-| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.91%, VSS 3.47%; partition 0.39% | runs 14, 17 |
-| Idle standard-cell power | at most 15% of full load | 14.2% | run 17, own script |
-| Flat timing of both levels, every mode | 0 | setup +5 ps at SS, hold +4 ps at FF | run 17, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 17, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes, 8,742 bundles | run 17, own script |
-| Scan shift through every chain | every bit | passes, six chains | run 17, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement, 49.3% final | runs 16 and 17, own script |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | runs 14, 16 |
-| Standard cells, final | | 41,528 and 5,659, with 9 register files | runs 14, 16 |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 23, bench |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 23, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 23 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 23 |
+| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 23 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +8.4 ps (after the setup ECO; -29.3 ps before it) | run 23 |
+| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +9.5 ps | run 23 |
+| Slew at every pin, every corner | 0.32 ns | partition passes; top 0.33 ns at FF on 27 loads of one net (open) | run 23 |
+| Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.66%, VSS 2.09% (open), VDD_PRED 0.09%; partition 0.38% VDD_PRED, 0.39% VSS | run 23 |
+| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script |
+| SLVT share of standard cells | at most 32% | SLVT_FIGURE | run 23, own script |
+| Idle standard-cell power | at most 15% of full load | IDLE_FIGURE | run 23, own script |
+| Flat timing of both levels, every mode | 0 | FLAT_FIGURE | run 23, own script |
+| Four-state reset check, no control output unknown | none unknown | FOURSTATE_FIGURE | run 23, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | ISOLATION_FIGURE | run 23, own script |
+| Scan shift through every chain | every bit | SCAN_FIGURE | run 23, own script |
+| Utilization at 1.3:1 | 47% +- 3 | UTIL_FIGURE | run 23, own script |
+| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 23, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 23 |
 
 ## Using it
 
@@ -83,24 +112,26 @@ Other targets:
     make cts LEVEL=ifu                 # builds the partition and its views first
     make report LEVEL=ifu              # loop and port paths at SS
     make check LEVEL=ifu               # floorplan and scan targets
-    make ir                            # early static IR with the bump sites as sources
+    make ir                            # early static IR at the plan's macro power (not sign-off's load)
+    make ir-sources                    # both levels' IR feed points from the top's floorplan
+    make floorplan-image               # the picture above
     make final LEVEL=ifu               # both levels to GDS
     make handoff                       # GDS, LEF, Liberty a corner, netlist, SPEF, SDC, UPF, bumps
     make signoff                       # all of the above, both sign-off runs and the own checks
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
 
-The final stage of the top includes a setup ECO (flow/scripts/eco_vt.tcl):
-cells on the worst paths take their SLVT twin, which has the same outline and
+The final stage of the top includes a setup and slew ECO
+(flow/scripts/eco_vt.tcl): cells on the worst paths, and the drivers of pins
+near the slew limit, take their SLVT twin, which has the same outline and
 pins, so nothing moves or reroutes. It runs inside `make final`, and so
-inside `make signoff`. The earlier hold ECO on the routed database stopped in
-detailed routing on its first trial (run 13) and was removed.
+inside `make signoff`.
 
-`make signoff` ran in one piece from a clean checkout of commit 1441e35 in
-2 h 15 min (run 19): the partition passed sign-off, the top was open on IR
-alone, apart from a record check against the setup slack that was recorded
-after that commit, and every one of the project's own checks passed. The
-top's routed database was the same as run 16's, and its figures the same as
-run 17's.
+`make signoff` builds both levels from an empty build folder, writes the
+hand-off folder, runs sign-off at both levels and then every one of the
+project's own checks, and fails if any step fails. Run 23 took about 4 h
+on this machine, most of it in the top's detailed routing (49 min), the
+hand-off's Liberty views of the top (25 min a corner, side by side) and the
+two sign-off runs.
 
 Results go to `build/`, which is not committed.
 
