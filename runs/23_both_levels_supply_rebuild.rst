@@ -35,7 +35,7 @@ Flow
    ECO before: setup -29.3 ps, hold 9.3 ps, 47 setup endpoints under 0, into the partition 11.6 ps
    ECO after round 6: setup 10.9 ps, hold 9.5 ps, 0 setup endpoints under 0, into the partition 11.6 ps
 
-Global routing had no overflow and detailed routing ended clean, in 43
+Global routing had no overflow and detailed routing ended clean, in 49
 minutes against run 16's 60. The setup ECO swapped 241 cells, against 201 in
 run 17, and no path into the partition needed one.
 

@@ -40,7 +40,7 @@ changed rtl/. Later changes are to the flow, the testbench and the checks.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, built by `make signoff` in a fresh
+Release 1.0 is built by `make signoff` in a fresh
 clone (run 23). It contains:
 
 * the RTL of both levels, the testbench with its reference model, the reset
@@ -53,13 +53,8 @@ clone (run 23). It contains:
 * the integration notes (doc/integration.rst) and the test plan
   (doc/test_plan.rst).
 
-The verdicts of that run:
-
-VERDICTS
-
-The pending list as released:
-
-PENDING
+The verdicts of that run and the pending list as released are given in
+runs/23_both_levels_supply_rebuild.rst and `signoff/pending`.
 
 ## Targets
 
@@ -79,13 +74,13 @@ Liberty views and are estimates.
 | Slew at every pin, every corner | 0.32 ns | partition passes; top 0.33 ns at FF on 27 loads of one net (open) | run 23 |
 | Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.66%, VSS 2.09% (open), VDD_PRED 0.09%; partition 0.38% VDD_PRED, 0.39% VSS | run 23 |
 | Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script |
-| SLVT share of standard cells | at most 32% | SLVT_FIGURE | run 23, own script |
-| Idle standard-cell power | at most 15% of full load | IDLE_FIGURE | run 23, own script |
-| Flat timing of both levels, every mode | 0 | FLAT_FIGURE | run 23, own script |
-| Four-state reset check, no control output unknown | none unknown | FOURSTATE_FIGURE | run 23, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | ISOLATION_FIGURE | run 23, own script |
-| Scan shift through every chain | every bit | SCAN_FIGURE | run 23, own script |
-| Utilization at 1.3:1 | 47% +- 3 | UTIL_FIGURE | run 23, own script |
+| SLVT share of standard cells | at most 32% | not yet measured on run 23 | run 23, own script |
+| Idle standard-cell power | at most 15% of full load | not yet measured on run 23 | run 23, own script |
+| Flat timing of both levels, every mode | 0 | not yet measured on run 23 | run 23, own script |
+| Four-state reset check, no control output unknown | none unknown | not yet measured on run 23 | run 23, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | not yet measured on run 23 | run 23, own script |
+| Scan shift through every chain | every bit | not yet measured on run 23 | run 23, own script |
+| Utilization at 1.3:1 | 47% +- 3 | not yet measured on run 23 | run 23, own script |
 | Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 23, own script |
 | Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 23 |
 
