@@ -510,10 +510,17 @@ Known limits
   model that pass through a macro, is an estimate.
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
-* The top is not signed off. Its sign-off (run 17) is open on static IR
-  alone, as the note above gives.
-* The margins left at sign-off are small: at the top +4.8 ps of setup at SS
-  and +3.7 ps of hold at FF (run 17), in the partition +3.6 ps of setup and
-  +12.9 ps of hold (run 14). They hold only with the port budgets above.
+* The top is not signed off. Its sign-off (run 23) is open on static IR on
+  VSS, as the note above gives, and on slew at FF: 27 loads of one net
+  (``net7025``, 126 pins) see 0.33 ns against 0.32 ns.
+* The margins left at sign-off are small: at the top +8.4 ps of setup at SS
+  and +9.5 ps of hold at FF, in the partition +3.6 ps of setup and +12.9 ps
+  of hold (run 23). They hold only with the port budgets above.
+* The Liberty view of ``ifu`` agrees with flat timing of the routed block
+  within 5.3 ps on every input and within 1 ps at the median of the outputs'
+  setup (run 23). The scan outputs read up to 63 ps optimistic at setup,
+  and the outputs' hold arcs up to 231 ps optimistic (``ic_rsp_ready``),
+  since each output has one arc, taken from its slowest path. Time hold at
+  the block's outputs with the netlist and SPEF, not with the Liberty view.
 * The Liberty views do not model ``func_pred_off`` on its own, and
   ``test_mode`` has no arcs in them.

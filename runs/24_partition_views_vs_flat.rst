@@ -226,3 +226,33 @@ What was not checked
   about an hour on the top's three corners.
 * The top's views here were written from ``constraints/ifu.sdc`` with its
   driving cell left out under ``IFU_VIEWS``, as the committed SDC now does.
+
+Run 23's views
+--------------
+
+The same comparison on run 23's routed levels, with the partition's views of
+run 23 and the hand-off's Liberty of the top (written by this script, three
+corners side by side), gave (view minus flat, ps, min, median, max):
+
+.. code-block:: text
+
+   partition  SS input  setup  141  -0.9   1.0    1.1  restore_history[5]
+   partition  SS output setup   81 -14.5  -0.7   24.8  scan_out[1]
+   partition  SS output hold    81  -7.8 173.8  229.5  pred_taken
+   ifu        SS input  setup  513   0.4   5.1    5.3  iss_stall
+   ifu        SS input  hold   511  -0.3   0.7    5.1  scan_in[6]
+   ifu        SS output setup  600  -4.5   0.2   47.7  scan_out[1]
+   ifu        SS output hold   600 -26.8  22.0  231.1  ic_rsp_ready
+   ifu        FF output setup  600  -0.9   0.7   63.3  scan_out[1]
+   ifu        FF output hold   600 -41.4  10.2  154.6  ic_rsp_ready
+
+The top's own view now agrees with flat timing within 5.3 ps on every input,
+against 46.2 ps for ``write_timing_model``'s view, and within 1 ps at the
+median of its outputs' setup. Two weaknesses remain and go to the
+integration notes. The scan outputs read up to 63 ps optimistic at setup,
+because the arc ends at the driver and their nets run far inside. Hold at
+the outputs reads up to 231 ps optimistic, because each output has one arc,
+taken from its slowest path, so the core owner must time hold on the
+block's outputs with the netlist and SPEF, not with the Liberty view.
+(``scripts/boundary_compare.sh`` with the top's views as a sixth argument,
+func_pred_on only.)
