@@ -40,8 +40,9 @@ changed rtl/. Later changes are to the flow, the testbench and the checks.
 
 ## Release 1.0
 
-Release 1.0 is built by `make signoff` in a fresh
-clone (run 23). It contains:
+Release 1.0 is the design of commit 4de8671, at which `make signoff` ran in a
+fresh clone (run 23); later commits change only documents and run records.
+It contains:
 
 * the RTL of both levels, the testbench with its reference model, the reset
   cases of the specification and the loop-buffer latency assertion;
@@ -53,8 +54,23 @@ clone (run 23). It contains:
 * the integration notes (doc/integration.rst) and the test plan
   (doc/test_plan.rst).
 
-The verdicts of that run and the pending list as released are given in
-runs/23_both_levels_supply_rebuild.rst and `signoff/pending`.
+The verdicts of that run (`make signoff`, exit 0):
+
+    SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every one of the project's own checks passed on the final netlists and
+layout (IR feed points, four-state, isolation, scan shift, SLVT share, bump
+map, utilization, UPF, flat timing and idle power). `signoff run
+signoff/ifu_predictor.toml --release` on the same build gave SIGNOFF PASS.
+The top has open items, so it has no release run.
+
+The pending list as released (`signoff/pending`):
+
+| Key | Figure | Cause |
+| --- | --- | --- |
+| ifu:ir | VSS 2.09% against 1.8% | the loop buffer's VSS current goes 50 um to B3; sign-off counts the register files at about three times the specification's power |
+| ifu:electrical | 0.33 ns against 0.32 ns at FF on 27 loads of one net | a long net of 126 loads; the buffer split needs a routing ECO |
 
 ## Targets
 
@@ -74,13 +90,13 @@ Liberty views and are estimates.
 | Slew at every pin, every corner | 0.32 ns | partition passes; top 0.33 ns at FF on 27 loads of one net (open) | run 23 |
 | Static IR drop at peak power (3% at 1.25 times) | 1.8% top, 0.6% partition | top VDD 1.66%, VSS 2.09% (open), VDD_PRED 0.09%; partition 0.38% VDD_PRED, 0.39% VSS | run 23 |
 | Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script |
-| SLVT share of standard cells | at most 32% | not yet measured on run 23 | run 23, own script |
-| Idle standard-cell power | at most 15% of full load | not yet measured on run 23 | run 23, own script |
-| Flat timing of both levels, every mode | 0 | not yet measured on run 23 | run 23, own script |
-| Four-state reset check, no control output unknown | none unknown | not yet measured on run 23 | run 23, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | not yet measured on run 23 | run 23, own script |
-| Scan shift through every chain | every bit | not yet measured on run 23 | run 23, own script |
-| Utilization at 1.3:1 | 47% +- 3 | not yet measured on run 23 | run 23, own script |
+| SLVT share of standard cells | at most 32% | top 9.7%, partition 20.7%, both 11.0% (final) | run 23, own script |
+| Idle standard-cell power | at most 15% of full load | 13.7% | run 23, own script |
+| Flat timing of both levels, every mode | 0 | setup +10 ps at SS, hold +9 ps at FF | run 23, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 23, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 23, own script |
+| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 23, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 23, own script |
 | Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 23, own script |
 | Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 23 |
 
@@ -123,7 +139,7 @@ inside `make signoff`.
 
 `make signoff` builds both levels from an empty build folder, writes the
 hand-off folder, runs sign-off at both levels and then every one of the
-project's own checks, and fails if any step fails. Run 23 took about 4 h
+project's own checks, and fails if any step fails. Run 23 took about 3 h
 on this machine, most of it in the top's detailed routing (49 min), the
 hand-off's Liberty views of the top (25 min a corner, side by side) and the
 two sign-off runs.
