@@ -101,3 +101,30 @@ over 95% of the limit their SLVT twin, and it swapped ``place7032``
 slew to 0.330 ns only, because the slew is the wire's. The fix is to split
 the net with a buffer in a routing ECO, which was not built. It stands as
 ``ifu:electrical`` in the pending list.
+
+make signoff
+------------
+
+With the figures above recorded in runs/signoff.csv and the slew miss on the
+pending list (commit 4de8671), ``make signoff`` ran in the same clone. The
+flow's stages were up to date, so it wrote the hand-off folder (21 files,
+``PASS handoff``), ran sign-off at both levels and then the project's own
+checks, and ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS ir_sources: both levels' feed points match the top's floorplan
+   PASS isolation: ... 10000 cycles with every output known, 8742 bundles issued in order
+   PASS scan_shift: ... (chain:flops 0:1134 1:1134 2:1134 3:1134 4:1133 5:36 6:328 7:327 )
+   PASS slvt_share: 11.0% (ifu 4088 of 42010, ifu_predictor 1169 of 5659; ...; limit 32%)
+   PASS utilization: 45.4% of 18092 um2 core (...; target 47 +- 3%)
+   flat_timing func_pred_on SS: setup 0.010 ns (ic_rsp_data[32] -> u_queue.next_go[6]$_SDFF_PP1_/D)
+   flat_timing func_pred_on FF: ... hold 0.009 ns (u_boundary.bundle_q[92]$_DFF_P_/QN -> u_boundary.bundle_q[88]$_DFF_P_/SI)
+   FIGURE idle_power_ratio_pct 13.72
+
+The four-state, bump-map and UPF checks passed as well. The record check
+passed at both levels. ``signoff run signoff/ifu_predictor.toml --release``
+on the same build gave SIGNOFF PASS. Not run: a second clean clone at a later
+commit, since the later commits change only documents and run records.
