@@ -201,8 +201,8 @@ Bump map and supply grid change
 
 The change of the bump assignment (A3 to VDD), the loop-buffer grid and the
 partition's pin pieces was checked against the requirements before the top
-was routed with it, by a reviewer with no part in it, on run 17's routed
-database and the new floorplan grid.
+was routed with it, apart from its design, on run 17's routed database and
+the new floorplan grid.
 
 .. list-table:: Findings on the supply change
    :header-rows: 1
