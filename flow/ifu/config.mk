@@ -44,6 +44,17 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 # so repair aims 10% under it.
 export SLEW_MARGIN = 10
 
+# slew ECO after detailed routing (flow/scripts/eco_slew.tcl): a data net
+# with a pin over 90% of the 320 ps limit in the routed wires' extraction is
+# split by buffers of at most 32 loads each. Run 23 left 27 loads of one
+# 125-load net 10 ps over the limit at FF in sign-off, after the repair had
+# aimed 10% under it with the global router's parasitics.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/eco_slew.tcl
+export IFU_ECO_SLEW_LIMIT = 320
+export IFU_ECO_SLEW_MARGIN = 10
+export IFU_ECO_SLEW_FANOUT = 32
+export IFU_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+
 # scan chains by clock, and within a chain by clock gate
 export IFU_SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
 export IFU_SCAN_BY_GATE = 1
