@@ -442,7 +442,7 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 23, at sign-off's load (the register files at
+   Measured figures of run 25, at sign-off's load (the register files at
    their Liberty power plus 2.0 or 3.0 mW each): top VDD 1.66%, VSS 2.09%,
    VDD_PRED 0.09%; partition VDD_PRED 0.38%, VSS 0.39%. Adding both levels,
    that leaves the chip 0.74 points of the 2.4% on VDD and 1.93 points on
@@ -510,12 +510,12 @@ Known limits
   model that pass through a macro, is an estimate.
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
-* The top is not signed off. Its sign-off (run 23) is open on static IR on
-  VSS, as the note above gives, and on slew at FF: 27 loads of one net
-  (``net7025``, 126 pins) see 0.33 ns against 0.32 ns.
+* The top is not signed off. Its sign-off (run 25) is open on static IR on
+  VSS, as the note above gives. Slew is within 0.32 ns at every pin and
+  corner (0.301 ns at SS on the output that drives ``restore_ras_ptr[0]``).
 * The margins left at sign-off are small: at the top +8.4 ps of setup at SS
   and +9.5 ps of hold at FF, in the partition +3.6 ps of setup and +12.9 ps
-  of hold (run 23). They hold only with the port budgets above.
+  of hold (run 25). They hold only with the port budgets above.
 * The Liberty view of ``ifu`` agrees with flat timing of the routed block
   within 5.3 ps on every input and within 1 ps at the median of the outputs'
   setup (run 23). The scan outputs read up to 63 ps optimistic at setup,

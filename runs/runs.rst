@@ -353,3 +353,25 @@ cells of both levels, taps and macros over the top's core.
      - 5,840 um2 top cells
      - 35,932 and 4,860 (synthesis)
      - see README
+   * - :doc:`25_top_slew_eco`, 25a
+     - ifu
+     - 6_final of run 23 with the slew ECO replayed after routing
+     - +9.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,840 um2 top cells
+     - 4 buffers added
+     - not measured
+   * - :doc:`25_top_slew_eco`
+     - both
+     - 6_final, slew ECO after routing, setup and slew ECO, whole sign-off
+     - +8.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,840 um2 top cells
+     - 35,932 and 4,860 (synthesis)
+     - top 9.7%, both 11.0%
