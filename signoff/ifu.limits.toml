@@ -15,9 +15,9 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each 64x64 loop-buffer macro counts as 2.0 mW
-[power]
-macro_mw.fakeregfile_64x64 = 2.0
+# The register files count at their Liberty power for the workload, which is
+# above the 2.0 mW of each 64x64 at peak load. power.macro_mw would be added
+# to that figure, not put in its place, so it is not set.
 
 # clk: 850 MHz functional, 100 MHz in scan shift
 [[timing.clock]]

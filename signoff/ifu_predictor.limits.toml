@@ -13,9 +13,9 @@ ir_drop_pct = 0.6
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each 128x64 macro counts as 3.0 mW
-[power]
-macro_mw.fakeregfile_128x64 = 3.0
+# The register files count at their Liberty power for the workload, which is
+# above the 3.0 mW of each 128x64 at peak load. power.macro_mw would be added
+# to that figure, not put in its place, so it is not set.
 
 # clk: 850 MHz functional, 100 MHz in scan shift
 [[timing.clock]]
