@@ -26,7 +26,7 @@ CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITC
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
+.PHONY: check-macro-power check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -145,3 +145,10 @@ check-ir-sources:
 	diff -q build/checks/ir_sources/ifu.sources.toml signoff/ifu.sources.toml
 	diff -q build/checks/ir_sources/ifu_predictor.sources.toml signoff/ifu_predictor.sources.toml
 	@echo "PASS ir_sources: both levels' feed points match the top's floorplan"
+
+# The register files' power as sign-off's power check counted it, against
+# the specification's peak load
+check-macro-power:
+	mkdir -p build/checks
+	python3 scripts/macro_power.py build/signoff/ifu/power/instances.tsv \
+	  build/signoff/ifu_predictor/power/instances.tsv --out build/checks/macro_power.txt
