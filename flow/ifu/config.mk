@@ -46,13 +46,17 @@ export SLEW_MARGIN = 10
 
 # slew ECO after detailed routing (flow/scripts/eco_slew.tcl): a data net
 # with a pin over 90% of the 320 ps limit in the routed wires' extraction is
-# split by buffers of at most 32 loads each. Run 23 left 27 loads of one
-# 125-load net 10 ps over the limit at FF in sign-off, after the repair had
-# aimed 10% under it with the global router's parasitics.
+# split by buffers of at most 32 loads each, or, with fewer loads or a port,
+# repeated halfway when its loads lie more than 10 um from its driver. Run 23
+# left 27 loads of one 125-load net 10 ps over the limit at FF in sign-off,
+# after the repair had aimed 10% under it with the global router's
+# parasitics, and run 25 left two scan ports and three partition pins at 90
+# to 99% of it.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/eco_slew.tcl
 export IFU_ECO_SLEW_LIMIT = 320
 export IFU_ECO_SLEW_MARGIN = 10
 export IFU_ECO_SLEW_FANOUT = 32
+export IFU_ECO_SLEW_REACH = 10
 export IFU_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 
 # scan chains by clock, and within a chain by clock gate

@@ -1,4 +1,4 @@
-# Slew ECO on the routed database: long data nets split by buffers
+# Slew ECO on the routed database: long data nets split or repeated by buffers
 
 # POST_DETAIL_ROUTE_TCL of a level that sets IFU_ECO_SLEW_MARGIN (%). The
 # flow's repair aims SLEW_MARGIN under the slew limit with the global
@@ -9,16 +9,25 @@
 #
 # flow/scripts/eco_slew_find.tcl extracts a copy of the routed database in a
 # process of its own and lists each net with a pin over
-# (100 - IFU_ECO_SLEW_MARGIN)% of the limit. Each such data net with more
-# than IFU_ECO_SLEW_FANOUT loads has its loads sorted along the longer side
-# of their bounding box and cut into groups of at most that many; each group
-# gets a buffer at its centre, driven by the net's own driver. The new buffers are legalised with every other
-# cell locked, the touched nets lose their wires and are routed again by
-# incremental global routing and the detailed router, and the copy is
-# checked once more. Clock nets, nets that reach a port and nets with fewer
-# loads are never touched: each one over the threshold is named in the log
-# and left to sign-off's electrical check, as is any net still over the
-# threshold at the end.
+# (100 - IFU_ECO_SLEW_MARGIN)% of the limit, ports and the partition's input
+# pins included. Each such data net is mended at its cause:
+#
+# * with more than IFU_ECO_SLEW_FANOUT loads and no port, the loads are
+#   sorted along the longer side of their bounding box and cut into groups of
+#   at most that many; each group gets a buffer at its centre, driven by the
+#   net's own driver;
+# * with fewer loads, or reaching a port, the wire is long for its driver
+#   (run 25: an INVx1 driving 80 um to a partition pin, and a chain's BUFx2
+#   driving 150 um to its scan port), so a repeater halfway between the
+#   driver and the loads' centre takes the loads and the port, unless they
+#   lie within IFU_ECO_SLEW_REACH um of the driver.
+#
+# The new buffers are legalised with every other cell locked, the touched
+# nets lose their wires and are routed again by incremental global routing
+# and the detailed router, and the copy is checked once more. Clock nets and
+# nets without one driving cell are never touched: each one over the
+# threshold is named in the log and left to sign-off's electrical check, as
+# is any net still over the threshold at the end.
 
 proc ::eco_slew_find {label} {
   set odb eco_slew_in.odb
@@ -37,17 +46,20 @@ proc ::eco_slew_find {label} {
     if {$line eq ""} {
       continue
     }
-    if {[llength $line] != 4} {
+    # fields split at blanks, since names keep their escaped brackets
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4} {
       error "eco_slew.tcl: line not understood in the slew list: $line"
     }
-    lappend nets $line
-    puts "ECO slew $label: [lindex $line 0] driven by [lindex $line 1], [lindex $line 2] ps at [lindex $line 3]"
+    lappend nets $fields
+    puts "ECO slew $label: [lindex $fields 0] driven by [lindex $fields 1], [lindex $fields 2] ps at [lindex $fields 3]"
   }
   return $nets
 }
 
 set ::eco_slew_block [ord::get_db_block]
 set ::eco_slew_fanout $::env(IFU_ECO_SLEW_FANOUT)
+set ::eco_slew_reach $::env(IFU_ECO_SLEW_REACH)
 set ::eco_slew_buffer $::env(IFU_ECO_SLEW_BUFFER)
 set ::eco_slew_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -77,11 +89,7 @@ foreach entry $found {
     puts "ECO slew: clock net $net_name is over the threshold and left alone"
     continue
   }
-  if {[llength [$net getBTerms]] > 0} {
-    puts "ECO slew: net $net_name reaches a port and is left alone"
-    continue
-  }
-  # load pins with their places
+  # load pins with their places, a port at its pin
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -95,8 +103,43 @@ foreach entry $found {
     }
     lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
   }
-  if {[llength $loads] <= $::eco_slew_fanout} {
-    puts "ECO slew: net $net_name has [llength $loads] loads and is left alone"
+  set ports [lmap bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  if {[llength $ports] > 0 || [llength $loads] <= $::eco_slew_fanout} {
+    # A net with few loads, or one that reaches a port, is slow because its
+    # wire is long for its driver: a repeater halfway between the driver and
+    # the loads' centre drives the loads, and the driver keeps half the wire.
+    set places [concat $loads $ports]
+    lassign [[$inst findITerm [lindex [split $driver /] end]] getAvgXY] ok dx dy
+    if {!$ok} {
+      set box [$inst getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set lx 0.0
+    set ly 0.0
+    foreach place $places {
+      set lx [expr {$lx + [lindex $place 1] / double([llength $places])}]
+      set ly [expr {$ly + [lindex $place 2] / double([llength $places])}]
+    }
+    set reach [expr {(abs($lx - $dx) + abs($ly - $dy)) / $::eco_slew_dbu}]
+    if {$reach < $::eco_slew_reach} {
+      puts [format "ECO slew: net %s has %d loads and %d ports within %.1f um of its driver and is left alone" \
+        $net_name [llength $loads] [llength $ports] $reach]
+      continue
+    }
+    set cx [expr {($dx + $lx) / 2.0 / $::eco_slew_dbu}]
+    set cy [expr {($dy + $ly) / 2.0 / $::eco_slew_dbu}]
+    set sta_net [get_nets -of_objects [get_pins $driver]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::eco_slew_buffer -net $sta_net \
+      -location [list $cx $cy] -buffer_name eco_slew_rep_$count -net_name eco_slew_net_$count]]
+    lappend new_buffers $buffer
+    puts [format "ECO slew: %s repeats %s (%d loads, %d ports, %.1f um from its driver) at (%.2f, %.2f)" \
+      [$buffer getName] $net_name [llength $loads] [llength $ports] $reach $cx $cy]
+    incr count
+    dict set touched [$net getName] $net
     continue
   }
   set xs [lmap load $loads {lindex $load 1}]

@@ -43,20 +43,35 @@ foreach line $lines {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      incr unparsed
+      continue
+    }
+    set net_name [get_full_name $net]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver [expr {[llength $drivers] == 1 ? [get_full_name [lindex $drivers 0]] : "none"}]
   } elseif {[get_ports -quiet $name] ne ""} {
-    # a port's net bears its name
-    set net [get_nets -quiet $name]
+    # A port's net need not bear its name (scan stitching puts a chain's
+    # port on a net of its own behind a buffer), so it is taken from the
+    # database, with its driver.
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      incr unparsed
+      continue
+    }
+    set db_net [$bterm getNet]
+    set net_name [$db_net getName]
+    set drivers [lmap iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    set driver [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : "none"}]
   } else {
     incr unparsed
     continue
   }
-  if {$net eq ""} {
-    incr unparsed
-    continue
-  }
-  set net_name [get_full_name $net]
   if {![dict exists $nets $net_name] || $slew > [lindex [dict get $nets $net_name] 0]} {
-    dict set nets $net_name [list $slew $name]
+    dict set nets $net_name [list $slew $name $driver]
   }
 }
 if {$unparsed > 0} {
@@ -65,9 +80,7 @@ if {$unparsed > 0} {
 
 set stream [open $::env(IFU_ECO_SLEW_NETS) w]
 dict for {net_name worst} $nets {
-  lassign $worst slew pin
-  set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
-  set driver [expr {[llength $drivers] == 1 ? [get_full_name [lindex $drivers 0]] : "none"}]
+  lassign $worst slew pin driver
   puts $stream [format "%s %s %.1f %s" $net_name $driver $slew $pin]
 }
 close $stream
