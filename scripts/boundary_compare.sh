@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Boundary paths timed through the Liberty views and flat, at SS and FF
+# Boundary paths timed through the Liberty views and flat, at SS and FF; the
+# top's views are read as a library of the slowest paths and, with -min, one
+# of the fastest
 #   scripts/boundary_compare.sh PARTITION_VIEWS TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF [TOP_VIEWS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -18,7 +20,7 @@ partition_views=$1
 top_views=${6:-}
 needed=("${@:2:4}" constraints/ifu.sdc "$partition_views/ifu_predictor_slow.lib" "$partition_views/ifu_predictor_fast.lib")
 if [ -n "$top_views" ]; then
-  needed+=("$top_views/ifu_slow.lib" "$top_views/ifu_fast.lib")
+  needed+=("$top_views/ifu_slow.lib" "$top_views/ifu_fast.lib" "$top_views/ifu_slow_min.lib" "$top_views/ifu_fast_min.lib")
 fi
 for file in "${needed[@]}"; do
   [ -f "$file" ] || fail "missing $file"
@@ -39,6 +41,7 @@ run() {
   [ "$2" = fast ] && libs=$fast_libs
   BOUNDARY_ROLE=$1 BOUNDARY_CORNER=$2 BOUNDARY_LIBS=$libs \
     BOUNDARY_PARTITION_LIB=$partition_views/ifu_predictor_$2.lib BOUNDARY_TOP_LIB=$top_views/ifu_$2.lib \
+    BOUNDARY_TOP_MIN_LIB=$top_views/ifu_$2_min.lib \
     timeout 3600 sta -no_splash -threads 1 -exit scripts/boundary_compare.tcl > "$out/session_$1_$2.log" 2>&1
 }
 

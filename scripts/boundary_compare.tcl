@@ -72,7 +72,8 @@ if {$role eq "compare"} {
   set level [need BOUNDARY_LEVEL]
   set table [open $out/${level}_difference.txt w]
   set summary [open $out/${level}_summary.txt w]
-  puts $summary [format "%-6s %-9s %-6s %5s %8s %8s %8s  %s" corner direction check pins min median max "worst pin (view - flat, ps)"]
+  puts $summary [format "%-6s %-9s %-6s %5s %8s %8s %8s %8s %6s  %s" corner direction check pins min median p99 max ">5ps" "worst pin (view - flat, ps)"]
+  set over {}
   foreach label {SS FF} {
     set view [read_result $out/${level}_view_$label.result]
     set flat [read_result $out/${level}_flat_$label.result]
@@ -101,14 +102,27 @@ if {$role eq "compare"} {
       lassign $group direction side
       set entries [dict get $groups $group]
       set values [lmap entry $entries {lindex $entry 0}]
-      set worst [lindex [lsort -real -decreasing -index 0 $entries] 0]
-      puts $summary [format "%-6s %-9s %-6s %5d %8.1f %8.1f %8.1f  %s" $label $direction $side [llength $values] \
-        [tcl::mathfunc::min {*}$values] [median $values] [tcl::mathfunc::max {*}$values] \
+      set sorted [lsort -real -decreasing -index 0 $entries]
+      set worst [lindex $sorted 0]
+      set ascending [lsort -real $values]
+      set p99 [lindex $ascending [expr {int(ceil(0.99 * [llength $ascending])) - 1}]]
+      set optimistic 0
+      foreach entry $sorted {
+        if {[lindex $entry 0] > 5.0} {
+          incr optimistic
+          lappend over [format "%s %s %s %s %+.1f" $label $direction $side [lindex $entry 1] [lindex $entry 0]]
+        }
+      }
+      puts $summary [format "%-6s %-9s %-6s %5d %8.1f %8.1f %8.1f %8.1f %6d  %s" $label $direction $side [llength $values] \
+        [tcl::mathfunc::min {*}$values] [median $values] $p99 [tcl::mathfunc::max {*}$values] $optimistic \
         "[lindex $worst 1] [format %+.1f [lindex $worst 0]]"]
     }
     foreach entry $one_sided {
       puts $summary "$label timed on one side only: $entry"
     }
+  }
+  foreach entry $over {
+    puts $summary "more than 5 ps optimistic: $entry"
   }
   close $table
   close $summary
@@ -158,7 +172,10 @@ if {$role eq "view"} {
 } else {
   # The top's view sits in a shell with the same ports, so that its own SDC
   # applies unchanged.
+  # The view of the slowest paths links the shell, and the one of the
+  # fastest takes its place in hold analysis.
   attempt "cannot read the top view" read_liberty [need_file BOUNDARY_TOP_LIB]
+  attempt "cannot read the top's view of the fastest paths" read_liberty -min [need_file BOUNDARY_TOP_MIN_LIB]
   set stream [open $top_netlist]
   set text [read $stream]
   close $stream

@@ -224,12 +224,14 @@ done
 # Liberty and LEF
 # One session a corner through the flow's view script, which reads that
 # corner alone. The views are written in the flow's own mode, with the test
-# controls free, so the models keep the scan ports' arcs. Measuring the
-# boundary arcs of the top takes about 25 minutes a corner, so the three
-# sessions run side by side.
+# controls free, so the models keep the scan ports' arcs. Each corner has a
+# library of the slowest paths for setup (read_liberty -max) and one of the
+# fastest for hold (read_liberty -min), with clock-to-output arcs that end at
+# the port. Measuring the boundary arcs of the top takes about half an hour
+# a corner, so the three sessions run side by side.
 pids=()
 for corner in slow typical fast; do
-  timeout 3600 make -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/ifu/config.mk" \
+  IFU_VIEW_ARCS_AT_PORTS=1 IFU_VIEW_MIN_LIBRARY=1 timeout 5400 make -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/ifu/config.mk" \
     WORK_HOME="$work/orfs" RESULTS_DIR="$top" BLOCK_VIEWS="$partition_views" IFU_SDC="$view_sdc" \
     NUM_CORES="$threads" run RUN_SCRIPT="$PWD/flow/scripts/write_views.tcl" \
     CORNERS=$corner VIEW_STAGE=6_final RUN_LOG_NAME_STEM=views_$corner > "$work/views_$corner.log" 2>&1 &
@@ -240,26 +242,41 @@ for index in 0 1 2; do
 done
 for corner in slow:SS typical:TT fast:FF; do
   name=${corner%:*}
-  [ -s "$work/orfs/views/ifu_$name.lib" ] || fail "no Liberty view at $name"
-  cp "$work/orfs/views/ifu_$name.lib" "$stage/ifu_${corner#*:}.lib"
-  record "ifu_${corner#*:}.lib" "$top_run" "flow/scripts/write_views.tcl, ${corner#*:} alone"
+  label=${corner#*:}
+  for side in max:"" min:_min; do
+    [ -s "$work/orfs/views/ifu_$name${side#*:}.lib" ] || fail "no ${side%:*} Liberty view at $name"
+    cp "$work/orfs/views/ifu_$name${side#*:}.lib" "$stage/ifu_${label}_${side%:*}.lib"
+    record "ifu_${label}_${side%:*}.lib" "$top_run" "flow/scripts/write_views.tcl, $label alone, ${side%:*} paths"
+  done
 done
 [ -s "$work/orfs/views/ifu.lef" ] || fail "no LEF"
 cp "$work/orfs/views/ifu.lef" "$stage/ifu.lef"
 record ifu.lef "$top_run" "flow/scripts/write_views.tcl, abstract"
 
-# Each view is read on its own, has cell ifu and no supply pin.
+# Each view is read on its own, has cell ifu and no supply pin, and the two
+# of a corner have the same pins.
 cat > "$work/liberty.tcl" <<EOF
 foreach corner {SS TT FF} {
-  read_liberty $stage/ifu_\$corner.lib
-  set cells [get_lib_cells ifu_*/ifu]
-  set supplies [get_lib_pins -quiet ifu_*/ifu/V*]
-  puts "LIBERTY \$corner cells [llength \$cells] pins [llength [get_lib_pins ifu_*/ifu/*]] supplies [llength \$supplies]"
+  foreach side {max min} {
+    set file $stage/ifu_\${corner}_\$side.lib
+    set stream [open \$file]
+    regexp {library *\( *"?([^")]+)"? *\)} [gets \$stream] -> library
+    close \$stream
+    read_liberty \$file
+    set cell [get_lib_cells \$library/ifu]
+    set pins [lsort [lmap pin [get_lib_pins -of_objects \$cell] {get_name \$pin}]]
+    set supplies [lsearch -all -inline -glob \$pins V*]
+    puts "LIBERTY \$corner \$side cells [llength \$cell] pins [llength \$pins] supplies [llength \$supplies]"
+    dict set names \$side \$pins
+  }
+  puts "SAME_PINS \$corner [expr {[dict get \$names max] eq [dict get \$names min]}]"
 }
 EOF
 timeout 600 sta -no_splash -threads 1 -exit "$work/liberty.tcl" > "$work/liberty.log" 2>&1
-liberty_ok=$(grep -c '^LIBERTY .* cells [1-9][0-9]* .* supplies 0$' "$work/liberty.log")
-[ "$liberty_ok" = 3 ] || fail "Liberty views: $(grep -E '^LIBERTY|Error' "$work/liberty.log" | head -3)"
+liberty_ok=$(grep -c '^LIBERTY .* cells 1 pins [1-9][0-9]* supplies 0$' "$work/liberty.log")
+same_pins=$(grep -c '^SAME_PINS .* 1$' "$work/liberty.log")
+[ "$liberty_ok" = 6 ] && [ "$same_pins" = 3 ] \
+  || fail "Liberty views: $(grep -E '^LIBERTY|^SAME_PINS|Error' "$work/liberty.log" | head -3)"
 
 # pins
 cat > "$work/pins.tcl" <<EOF

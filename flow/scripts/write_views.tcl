@@ -124,12 +124,21 @@ foreach point $points {
 
 # The top derates the view's clock-to-output arcs by its own 5%, so they are
 # written at the late arrival divided by that factor, and a register file's
-# further 5% stays in them. Like write_timing_model's own arcs, they end at
-# the pin's driver, since the top times the whole net from there. The top's
-# hold checks take the same arc, from the slowest path, and OpenSTA does not
-# use a second arc between the same pins for them, so hold on these paths is
-# left to flat timing.
+# further 5% stays in them. In the partition's views they end, like
+# write_timing_model's own arcs, at the pin's driver, since the top times the
+# whole net from there. The top's own view (IFU_VIEW_ARCS_AT_PORTS) ends them
+# at the port, since nothing beyond it times the block's wire to the pin.
+#
+# One library holds one arc a pin, and OpenSTA takes it for setup and hold
+# alike, so an arc from the slowest path reads hold optimistic. With
+# IFU_VIEW_MIN_LIBRARY set, the arcs are also measured on the fastest path,
+# at the early arrival divided by the top's early derate, and written to a
+# second library for read_liberty -min; the checks are the same in both.
 set top_late_derate 1.05
+set top_early_derate 0.95
+set at_ports [expr {[info exists ::env(IFU_VIEW_ARCS_AT_PORTS)] && $::env(IFU_VIEW_ARCS_AT_PORTS)}]
+set min_library [expr {[info exists ::env(IFU_VIEW_MIN_LIBRARY)] && $::env(IFU_VIEW_MIN_LIBRARY)}]
+set sides [expr {$min_library ? {max min} : {max}}]
 set_input_transition 0 $data_inputs
 set outputs_measured {}
 foreach load $loads {
@@ -139,21 +148,24 @@ foreach load $loads {
     set_input_transition $clock_slew $clock_ports
     foreach port $outputs {
       foreach edge {rise fall} {
-        set end ""
-        foreach path [find_timing_paths -path_delay max -${edge}_to $port -endpoint_path_count 5] {
-          if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
-            set end $path
-            break
+        foreach side $sides {
+          set end ""
+          foreach path [find_timing_paths -path_delay $side -${edge}_to $port -endpoint_path_count 5] {
+            if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
+              set end $path
+              break
+            }
           }
+          if {$end eq ""} {
+            continue
+          }
+          set related [dict get $clock_pin [get_name [get_property $end startpoint_clock]]]
+          set point [lindex [get_property $end points] [expr {$at_ports ? "end" : "end-1"}]]
+          set derate [expr {$side eq "max" ? $top_late_derate : $top_early_derate}]
+          set delay [expr {[get_property $point arrival] / $derate}]
+          set slew [get_property [get_property $point pin] slew_${side}_$edge]
+          dict lappend outputs_measured "$side [get_name $port] $related" $edge $clock_slew $load $delay $slew
         }
-        if {$end eq ""} {
-          continue
-        }
-        set related [dict get $clock_pin [get_name [get_property $end startpoint_clock]]]
-        set driver [lindex [get_property $end points] end-1]
-        set delay [expr {[get_property $driver arrival] / $top_late_derate}]
-        set slew [get_property [get_property $driver pin] slew_max_$edge]
-        dict lappend outputs_measured "[get_name $port] $related" $edge $clock_slew $load $delay $slew
       }
     }
   }
@@ -300,71 +312,106 @@ set library [string range $library 0 [expr {$first_template - 1}]]$templates[str
 # Every timing group but the clock-tree arcs is written again. A pin whose
 # group has no measurement stops the view, since the top would otherwise
 # time it with write_timing_model's arc.
-set rewritten ""
-set from 0
-set replaced 0
-set dropped 0
-while {[regexp -indices -start $from {timing\(\) \{} $library found]} {
-  set open [lindex $found 1]
-  set depth 0
-  for {set i $open} {$i < [string length $library]} {incr i} {
-    switch -- [string index $library $i] {
-      "\{" { incr depth }
-      "\}" { if {[incr depth -1] == 0} { break } }
-    }
-  }
-  set start [lindex $found 0]
-  set line_start [expr {[string last "\n" $library $start] + 1}]
-  set group [string range $library $start $i]
-  regexp {timing_type : (\w+);} $group -> type
-  set related ""
-  regexp {related_pin : "([^"]+)";} $group -> related
-  set edges {}
-  foreach edge {rise fall} {
-    if {[regexp "${edge}_constraint\\(|cell_${edge}\\(" $group]} {
-      lappend edges $edge
-    }
-  }
-  set pin_at [string last {pin("} $library $start]
-  regexp -start $pin_at {pin\("([^"]+)"\)} $library -> pin
-  append rewritten [string range $library $from [expr {$line_start - 1}]]
-  if {[string match *_clock_tree_path $type]} {
-    append rewritten [string range $library $line_start $i]
-  } elseif {$type eq "rising_edge"} {
-    foreach edge $edges {
-      if {![dict exists $delay_tables "$pin $related" $edge]} {
-        error "write_views: no clock-to-output measured for $pin from $related, $edge"
+proc rewrite {library side} {
+  global corner delay_tables check_tables data_slews clock_slews loads
+  set rewritten ""
+  set from 0
+  set replaced 0
+  set dropped 0
+  while {[regexp -indices -start $from {timing\(\) \{} $library found]} {
+    set open [lindex $found 1]
+    set depth 0
+    for {set i $open} {$i < [string length $library]} {incr i} {
+      switch -- [string index $library $i] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} { break } }
       }
     }
-    append rewritten [string trimright [delay_group $related $edges \
-      [dict get $delay_tables "$pin $related"] $clock_slews $loads]]
-    incr replaced
-  } else {
-    # A check with no timed path behind it (a false path in the SDC) is
-    # left out, since write_timing_model's arc would time what the SDC does not.
-    set measured 1
-    foreach edge $edges {
-      if {![dict exists $check_tables "$pin $type $related" $edge]} {
-        set measured 0
+    set start [lindex $found 0]
+    set line_start [expr {[string last "\n" $library $start] + 1}]
+    set group [string range $library $start $i]
+    regexp {timing_type : (\w+);} $group -> type
+    set related ""
+    regexp {related_pin : "([^"]+)";} $group -> related
+    set edges {}
+    foreach edge {rise fall} {
+      if {[regexp "${edge}_constraint\\(|cell_${edge}\\(" $group]} {
+        lappend edges $edge
       }
     }
-    if {$measured} {
-      append rewritten [string trimright [check_group $related $type $edges \
-        [dict get $check_tables "$pin $type $related"] $data_slews $clock_slews]]
+    set pin_at [string last {pin("} $library $start]
+    regexp -start $pin_at {pin\("([^"]+)"\)} $library -> pin
+    append rewritten [string range $library $from [expr {$line_start - 1}]]
+    if {[string match *_clock_tree_path $type]} {
+      append rewritten [string range $library $line_start $i]
+    } elseif {$type eq "rising_edge"} {
+      foreach edge $edges {
+        if {![dict exists $delay_tables "$side $pin $related" $edge]} {
+          error "write_views: no $side clock-to-output measured for $pin from $related, $edge"
+        }
+      }
+      append rewritten [string trimright [delay_group $related $edges \
+        [dict get $delay_tables "$side $pin $related"] $clock_slews $loads]]
       incr replaced
     } else {
-      puts "write_views: $corner, $type of $pin against $related has no timed path and is left out"
-      incr dropped
+      # A check with no timed path behind it (a false path in the SDC) is
+      # left out, since write_timing_model's arc would time what the SDC does not.
+      set measured 1
+      foreach edge $edges {
+        if {![dict exists $check_tables "$pin $type $related" $edge]} {
+          set measured 0
+        }
+      }
+      if {$measured} {
+        append rewritten [string trimright [check_group $related $type $edges \
+          [dict get $check_tables "$pin $type $related"] $data_slews $clock_slews]]
+        incr replaced
+      } else {
+        puts "write_views: $corner, $type of $pin against $related has no timed path and is left out"
+        incr dropped
+      }
     }
+    set from [expr {$i + 1}]
   }
-  set from [expr {$i + 1}]
+  puts "write_views: $corner $side, $replaced boundary arcs measured with derates and transitions, $dropped left out"
+  return "$rewritten[string range $library $from end]"
 }
-set library "$rewritten[string range $library $from end]"
-puts "write_views: $corner, $replaced boundary arcs measured with derates and transitions, $dropped left out"
 
+# write_timing_model gives an output pin the capacitance of the block's own
+# net behind it, which the top adds to its load. Arcs that end at the port
+# already carry that net, so their pins are written without it.
+if {$at_ports} {
+  set zeroed 0
+  set from 0
+  while {[regexp -indices -start $from {pin\("[^"]+"\) \{\s+direction : output;\s+capacitance : [-0-9.eE+]+;} \
+            $library found]} {
+    set group [string range $library {*}$found]
+    regsub {capacitance : [-0-9.eE+]+;} $group {capacitance : 0.0000;} group
+    set library [string replace $library {*}$found $group]
+    set from [expr {[lindex $found 0] + [string length $group]}]
+    incr zeroed
+  }
+  if {$zeroed < [llength $outputs]} {
+    error "write_views: only $zeroed output pins written without capacitance, for [llength $outputs] outputs"
+  }
+}
+
+# The library of the slowest paths keeps the file's name. The other is
+# named for the fastest, library and file alike, so that both can be read.
+set written [rewrite $library max]
 set stream [open $lib_file w]
-puts -nonewline $stream $library
+puts -nonewline $stream $written
 close $stream
+if {$min_library} {
+  set written [rewrite $library min]
+  set name $::env(DESIGN_NAME)_$corner
+  if {![regsub "library *\\( *\"?${name}\"? *\\)" $written "library (${name}_min)" written]} {
+    error "write_views: no library group named $name"
+  }
+  set stream [open [file rootname $lib_file]_min.lib w]
+  puts -nonewline $stream $written
+  close $stream
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
