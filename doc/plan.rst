@@ -694,11 +694,15 @@ outside the loop buffer, with full bundles and the predictor read and written
 every cycle. The macros count as 3.0 mW for each 128x64 (12 mW on VDD_PRED)
 and 2.0 mW for each 64x64 (10 mW on VDD).
 
-Note that sign-off adds its per-macro figure to the power that the register
-files' Liberty views give for the workload. It therefore counts each 64x64 at
-6.7 mW and each 128x64 at 7.7 mW, 64 mW for the nine against the 22 mW
-stated here, in a block total of 82 mW (run 17). The drops it reports are
-for that load.
+Sign-off counts each register file at the power that its Liberty view gives
+for the workload, about 4.7 mW for each 64x64 and each 128x64 (42 mW for the
+nine, run 25), which is above the 2.0 and 3.0 mW stated here (22 mW), so
+its drops are for a load above the peak load of this section.
+``scripts/macro_power.py`` reads sign-off's power report and fails if any
+register file counts less than its peak-load figure. Until release 1.1 the
+limits added a further 2.0 or 3.0 mW to each macro's Liberty figure (64 mW
+for the nine); the grid, the bump map, the M9 assignment and the channel
+straps were built for that load and are kept as built.
 
 Clock tree
 ==========
