@@ -26,7 +26,7 @@ CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITC
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-macro-power check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
+.PHONY: check-port-slew check-macro-power check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -152,3 +152,9 @@ check-macro-power:
 	mkdir -p build/checks
 	python3 scripts/macro_power.py build/signoff/ifu/power/instances.tsv \
 	  build/signoff/ifu_predictor/power/instances.tsv --out build/checks/macro_power.txt
+
+# Slew at the top's output ports and the partition's input pins in
+# sign-off's own extraction of the top, within 90% of the limit
+check-port-slew:
+	bash scripts/port_slew.sh build/signoff/ifu/layout/final.odb build/signoff/ifu/parasitics/SS.spef \
+	  build/signoff/ifu/parasitics/FF.spef build/ifu_predictor/views
