@@ -11,7 +11,7 @@ ifu,exceptions,11
 ifu,hold_slack_ns,0.009473
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,82.8962
+ifu,power_mw,60.8962
 ifu,setup_slack_ns,0.008395
 ifu,synth_cells,35932
 ifu,timed_endpoints,37493
@@ -26,7 +26,7 @@ ifu_predictor,excepted_endpoints,0
 ifu_predictor,exceptions,2
 ifu_predictor,hold_slack_ns,0.012947
 ifu_predictor,period_ns,1.176
-ifu_predictor,power_mw,32.9268
+ifu_predictor,power_mw,20.9268
 ifu_predictor,setup_slack_ns,0.003554
 ifu_predictor,synth_cells,4860
 ifu_predictor,timed_endpoints,3680
