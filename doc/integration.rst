@@ -29,9 +29,13 @@ manifest names the date of each final database instead.
    * - ``ifu.lef``
      - Abstract: outline, signal pins, obstructions over the whole block
        on M1 to M9, and the VDD, VSS and VDD_PRED pins on M9
-   * - ``ifu_SS.lib``, ``ifu_TT.lib``, ``ifu_FF.lib``
+   * - ``ifu_SS_max.lib``, ``ifu_TT_max.lib``, ``ifu_FF_max.lib``
      - Timing model of ``ifu`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C)
+       FF (0.77 V, 0 C), clock-to-output arcs from the slowest path behind
+       each output: read with ``read_liberty -max``, for setup
+   * - ``ifu_SS_min.lib``, ``ifu_TT_min.lib``, ``ifu_FF_min.lib``
+     - The same models with clock-to-output arcs from the fastest path:
+       read with ``read_liberty -min``, for hold
    * - ``ifu.v``, ``ifu_predictor.v``
      - Netlists of both levels, scan chains stitched. The top instantiates
        the partition as ``u_predictor``
@@ -49,7 +53,21 @@ manifest names the date of each final database instead.
 
 Each Liberty view is written in a session that loads only its own corner.
 The views model the function modes with ``scan_en`` left free and keep the
-arcs of the scan ports. Their clock pins carry the insertion delay of the
+arcs of the scan ports. A corner has two libraries with the same cell,
+pins, input checks and clock-tree arcs. They differ in the clock-to-output
+arcs: the ``_max`` library takes each output's slowest path, for setup at
+the core's registers, and the ``_min`` library its fastest path, for hold.
+OpenSTA reads them as
+
+.. code-block:: tcl
+
+   read_liberty -max ifu_SS_max.lib
+   read_liberty -min ifu_SS_min.lib
+
+and a tool that reads one library a corner must take ``_max`` for setup
+and ``_min`` for hold in separate runs. The clock-to-output arcs end at the
+port and include the block's own wire to it, so the output pins carry no
+capacitance of their own. Their clock pins carry the insertion delay of the
 block's tree as clock-tree-path arcs (``clk`` 235 to 314 ps at SS and 140
 to 214 ps at FF on run 17's database). The model's input pins have no
 driver, and the core's own driver and wire are added at the core level.

@@ -375,3 +375,14 @@ cells of both levels, taps and macros over the top's core.
      - 5,840 um2 top cells
      - 35,932 and 4,860 (synthesis)
      - top 9.7%, both 11.0%
+   * - :doc:`26_corrected_load_release`, 26a
+     - ifu
+     - 6_final of run 25 with the repeaters of the slew ECO replayed after routing
+     - +8.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,841 um2 top cells
+     - 5 repeaters added
+     - not measured
