@@ -146,3 +146,186 @@ What remains over 5 ps, and why:
   from the partition's slowest path, and the partition's ``scan_out[0]``
   reads 25.2 ps optimistic at hold at SS. ``scan_out[7]`` takes the other
   partition chain the same way and stays under 5 ps.
+
+Run 26: both levels from an empty build folder
+----------------------------------------------
+
+``make signoff HANDOFF_TOP_RUN=26 HANDOFF_PARTITION_RUN=26`` ran in a fresh
+clone of commit 75e8725 with an empty build folder, 8 threads at the top
+and 4 in the partition, and ended with exit 0 after 2 h 36 min (19:48 to
+22:23 on this machine). A first start from commit ebc9eaf was stopped after
+four minutes, in the partition's synthesis, because ``runs/signoff.csv``
+still held the power figures of the old load; commit 75e8725 recorded the
+powers expected at the new load (run 25's less the 22.0 mW that the old
+limits added) and the run was started again from an empty folder.
+
+The partition repeats run 25. At the top, the slew ECO found six nets, split
+``net7025`` into the same four groups as in run 25 and repeated the other
+five nets as in run 26a:
+
+.. code-block:: text
+
+   ECO slew: 6 nets with a pin over 288 ps
+   ECO slew: 0 nets with a pin over 288 ps
+   ECO slew: 9 buffers on 6 nets, 0 nets over the threshold after it
+   Took 1103 seconds: source .../flow/scripts/eco_slew.tcl
+   ECO before: setup -29.1 ps, hold 9.4 ps, 47 setup endpoints under 0, into the partition 12.0 ps
+   ECO after round 6: setup 10.7 ps, hold 9.5 ps, 0 setup endpoints under 0, into the partition 12.0 ps
+   ECO: 240 threshold-voltage swaps applied
+   PASS handoff: 24 files in .../build/handoff from run 26 (ifu) and run 26 (ifu_predictor), commit 75e87255...
+   SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   PASS  ir           3 of 3 items passed, 489 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25
+     - Run 26
+   * - Top setup at SS, hold at FF (ps)
+     - +8.4, +9.5
+     - +8.1, +9.5
+   * - Partition setup at SS, hold at FF (ps)
+     - +3.6, +12.9
+     - +3.6, +12.9
+   * - Top worst slew, SS / TT / FF (ns)
+     - 0.301 / 0.253 / 0.260
+     - 0.267 / 0.253 / 0.260
+   * - Top IR, VDD / VSS / VDD_PRED
+     - 1.66% / 2.09% / 0.09% (old load)
+     - 1.24% / 1.59% / 0.05%
+   * - Partition IR, VDD_PRED / VSS
+     - 0.38% / 0.39% (old load)
+     - 0.38% / 0.39%
+   * - Power, top / partition (mW)
+     - 82.90 / 32.93 (old load)
+     - 60.90 / 20.93
+   * - Top cell area (um2), wire length (um), vias
+     - 5,840.2, 299,139, 520,434
+     - 5,840.9, 299,114, 520,548
+
+The partition's IR drop reads the same at both loads to two decimals, with
+its worst points at the register files' clock buffers; why the macro figure
+did not move it was not looked into. Idle power reads 13.72% (2.51 of 18.27 mW of
+standard-cell power), as in run 25.
+
+Register-file load, from sign-off's ``power/instances.tsv`` of run 26
+(``make check-macro-power``):
+
+.. code-block:: text
+
+   level          instance                                   cell                      mW  peak mW
+   ifu            u_loop_buffer.g_macro[0].u_sram.u_macro    fakeregfile_64x64      4.703      2.0
+   ifu            u_loop_buffer.g_macro[1].u_sram.u_macro    fakeregfile_64x64      4.703      2.0
+   ifu            u_loop_buffer.g_macro[2].u_sram.u_macro    fakeregfile_64x64      4.703      2.0
+   ifu            u_loop_buffer.g_macro[3].u_sram.u_macro    fakeregfile_64x64      4.703      2.0
+   ifu            u_loop_buffer.g_macro[4].u_sram.u_macro    fakeregfile_64x64      4.703      2.0
+   ifu_predictor  g_btb[0].u_sram.u_macro                    fakeregfile_128x64     4.720      3.0
+   ifu_predictor  g_btb[1].u_sram.u_macro                    fakeregfile_128x64     4.717      3.0
+   ifu_predictor  g_gshare[0].u_sram.u_macro                 fakeregfile_128x64     4.706      3.0
+   ifu_predictor  g_gshare[1].u_sram.u_macro                 fakeregfile_128x64     4.707      3.0
+   total 42.37 mW for 9 register files, 22.0 mW at the specification's peak load
+   PASS macro_power: every register file counts at least its peak-load power
+
+Slew at ports and partition inputs in sign-off's extraction, before (run
+25) and after (run 26), ``make check-port-slew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Run 25, SS (ps)
+     - Run 26, SS (ps)
+   * - ``scan_out[0]``
+     - 315.8
+     - under 100
+   * - ``scan_out[1]``
+     - 309.2
+     - under 100
+   * - ``u_predictor/restore_ras_ptr[0]``
+     - 303.7
+     - under 100
+   * - ``u_predictor/restore_history[9]``
+     - 298.8
+     - under 100
+   * - ``u_predictor/restore_history[11]``
+     - 289.0
+     - under 100
+   * - worst of the 754 pins
+     - 315.8 (98.7%)
+     - 269.4 (84.2%), ``u_predictor/restore_ras_ptr[3]``
+   * - worst at FF
+     - 206.1, ``scan_out[1]``
+     - 153.6, ``scan_out[2]``
+
+Every own check passed in the run: IR feed points, four-state (RTL and
+final netlists), isolation (10,000 cycles, 8,742 bundles), scan shift (8
+chains, 6,360 flops), SLVT share (top 9.7%, partition 20.7%, both 11.0%),
+bump map, utilization (45.4%), UPF, flat timing (setup +8 ps at SS, hold
++9 ps at FF, every mode), idle power (13.72%), register-file load and port
+slew. ``runs/signoff.csv`` holds run 26's figures.
+
+Release runs
+------------
+
+``signoff run signoff/<level>.toml --release`` on run 26's build:
+
+.. code-block:: text
+
+   SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Views against flat timing
+-------------------------
+
+``scripts/boundary_compare.sh`` on run 26's final netlists and SPEF, the
+partition's views and the top's views from the hand-off (``func_pred_on``),
+view minus flat per port, in ps:
+
+.. code-block:: text
+
+   corner direction check   pins      min   median      p99      max   >5ps  worst pin (view - flat, ps)
+   SS     input     hold     511     -0.3      0.7      2.2      5.1      1  scan_in[6] +5.1
+   SS     input     setup    513      0.4      5.1      5.2      5.3    432  iss_stall +5.3
+   SS     output    hold     600     -4.2      5.4      5.7     27.2    575  scan_out[6] +27.2
+   SS     output    setup    600     -1.3     -0.3     -0.1     -0.1      0  ic_req_addr[6] -0.1
+   FF     input     hold     511     -1.0     -0.1      1.9      5.0      0  scan_in[6] +5.0
+   FF     input     setup    513     -2.7      2.2      2.3      2.3      0  rst_n +2.3
+   FF     output    hold     600    -20.1      2.3      2.6      7.4      1  scan_out[6] +7.4
+   FF     output    setup    600     -1.5     -0.5     -0.4      0.4      0  scan_out[7] +0.4
+
+The same as run 26b to 0.1 ps. The partition's own views read as in run 24:
+into the partition within 1.1 ps at SS, out of it up to 43 ps optimistic at
+setup (``scan_out[1]`` at FF) and up to 239 ps at hold (``pred_taken`` at
+FF), since the partition's views keep one arc a pin, from the slowest path.
+The integration notes name the top's arcs over 5 ps with their causes.
+
+GDS against run 25
+------------------
+
+``scripts/gds_xor.py`` compared run 26's GDS of each level with run 25's:
+
+* partition: 161 records differ, all dates; structures, 89,724 instances,
+  87,918 texts and 41 layers the same (``SAME layout``);
+* top: the same 253 structures; in the top structure 7 instances change
+  master and 1,179 are unpaired, 261 texts differ, and 21 of 45 layers
+  differ by 5,369 polygons. The changes lie along the five repeated nets
+  (from (10.4, 13.9) to (155.8, 88.2), the span of the two scan-port nets
+  and of the three nets from about (12, 41) to the partition's pins): the
+  repeaters and their fill, and the wires that the detailed router rebuilt
+  around them. Of the 7 master changes, two are via instances (VIA12
+  against VIA23), four pair a new buffer or a decap with a different decap
+  at the same place, and one is a scan flop that run 25's setup ECO took to
+  SLVT and run 26's left at LVT (240 swaps against 241).
+
+Not checked
+-----------
+
+* The boundary comparison covers ``func_pred_on`` only, at SS and FF.
+* The cause of the 5 ps gap on ``scan_in[6]`` was not traced.
+* The partition's Liberty views keep one arc a pin; a min library for them
+  was not written, so hold out of the partition at the top still rests on
+  flat timing.
+* Port slew was measured at the locked 10 fF load only.

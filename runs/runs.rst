@@ -386,3 +386,14 @@ cells of both levels, taps and macros over the top's core.
      - 5,841 um2 top cells
      - 5 repeaters added
      - not measured
+   * - :doc:`26_corrected_load_release`
+     - both
+     - 6_final, slew ECO with repeaters, setup and slew ECO, whole sign-off at the corrected load
+     - +8.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,841 um2 top cells
+     - 35,932 and 4,860 (synthesis)
+     - top 9.7%, both 11.0%
