@@ -696,7 +696,7 @@ and 2.0 mW for each 64x64 (10 mW on VDD).
 
 Sign-off counts each register file at the power that its Liberty view gives
 for the workload, about 4.7 mW for each 64x64 and each 128x64 (42 mW for the
-nine, run 25), which is above the 2.0 and 3.0 mW stated here (22 mW), so
+nine, run 26), which is above the 2.0 and 3.0 mW stated here (22 mW), so
 its drops are for a load above the peak load of this section.
 ``scripts/macro_power.py`` reads sign-off's power report and fails if any
 register file counts less than its peak-load figure. Until release 1.1 the
