@@ -89,6 +89,23 @@ SKEW_TOP_ODB ?= $(CHECK_TOP)/6_final.odb
 SKEW_PARTITION_ODB ?= $(CHECK_PARTITION)/6_final.odb
 SKEW_PARTITION_VIEWS ?= $(CURDIR)/build/ifu_predictor/views
 
+# power by class and hold-repair cells by path, from the idle power check's
+# classes, flat timing's hold slack through each hold cell and the tree
+# stage's databases
+BREAKDOWN_OUT = $(CURDIR)/build/checks/breakdown
+BREAKDOWN_TOP_TREE ?= $(CHECK_TOP)/4_cts.odb
+BREAKDOWN_PARTITION_TREE ?= $(CHECK_PARTITION)/4_cts.odb
+
+.PHONY: report-breakdown
+report-breakdown:
+	mkdir -p $(BREAKDOWN_OUT)
+	HOLD_LIST=$(BREAKDOWN_OUT)/tree_hold_top.txt $(CHECK_OPENROAD) -db $(BREAKDOWN_TOP_TREE) scripts/list_hold_cells.tcl
+	HOLD_LIST=$(BREAKDOWN_OUT)/tree_hold_partition.txt $(CHECK_OPENROAD) -db $(BREAKDOWN_PARTITION_TREE) \
+	  scripts/list_hold_cells.tcl
+	python3 scripts/breakdown.py --instances build/checks/idle_power/instances.tsv \
+	  --flat build/checks/flat_timing --tree-top $(BREAKDOWN_OUT)/tree_hold_top.txt \
+	  --tree-partition $(BREAKDOWN_OUT)/tree_hold_partition.txt --out $(BREAKDOWN_OUT)/breakdown.txt
+
 .PHONY: check-flat-timing check-clock-skew
 
 check-flat-timing:

@@ -283,5 +283,23 @@ puts "\n== constraint checks"
 check_setup -verbose
 sta::redirect_file_end
 
+# Hold slack through each hold-repair cell (hold*), for the hold breakdown
+# (scripts/breakdown.py)
+set stream [open $stem.hold_cells.tsv w]
+foreach cell [get_cells -hierarchical -quiet *] {
+  if {[get_property $cell is_hierarchical] || ![regexp {^hold\d+$} [get_name $cell]]} {
+    continue
+  }
+  set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  set slack [get_property $output slack_min]
+  if {$slack eq "" || abs($slack) > 1e6} {
+    set slack -
+  } else {
+    set slack [format "%.2f" $slack]
+  }
+  puts $stream "[get_full_name $cell]\t$slack"
+}
+close $stream
+
 puts "flat_timing $timing_mode $corner_label: setup $setup_slack ns ($setup_from -> $setup_to),\
  hold $hold_slack ns ($hold_from -> $hold_to), boundary setup $boundary_setup hold $boundary_hold"

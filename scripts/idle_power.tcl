@@ -74,7 +74,9 @@ proc total_mw {cells} {
   return [expr {$sum * 1e3}]
 }
 
-foreach window {workload idle} {
+# The workload window comes last, so that its activity stays loaded for the
+# classes below.
+foreach window {idle workload} {
   read_saif -scope $::env(IDLE_SCOPE) $::env(IDLE_OUT)/$window.saif
   source $::env(IDLE_OUT)/$window.activity.tcl
 
@@ -106,3 +108,6 @@ foreach window {workload idle} {
   puts [format "FIGURE %s_register_files_mw %.4f" $window [total_mw $macro_cells]]
   report_power > $::env(IDLE_OUT)/$window.power.rpt
 }
+
+# power by class and hold-repair cells by path, at the workload
+source [file join [file dirname [info script]] power_classes.tcl]
