@@ -277,3 +277,47 @@ the new floorplan grid.
      - Row rewritten with run 23's figures.
      - signoff/pending
      - run 23
+
+Release 1.2
+-----------
+
+Two findings were raised against release 1.2 (run 26). Both are answered in
+runs/27.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - The partition's static IR read 0.38% on VDD_PRED and 0.39% on VSS in
+       runs 25 and 26, although the power it counted fell from 32.9 to
+       20.9 mW.
+     - low
+     - None needed. Sign-off's ir reports of both runs show that the
+       register files' current is counted, at their own M4 power pins, and
+       that only their four pins moved (VDD_PRED 2.16 to 2.38 mV in run 25,
+       1.32 to 1.46 mV in run 26). The worst point in both runs is a
+       standard-cell rail beside the BUFx24 clkbuf_regfile_1 between the two
+       BTB macros, which no register-file current reaches: the macros' own
+       M5 to M7 grid and the core grid meet only at the ideal feed points.
+       The shared path (V8, M9, bumps) is counted in the top's check. This
+       is the project's configuration, not a fault of the command.
+     - Partition sign-off, ir; runs/27
+     - explained
+   * - 2
+     - The top's sign-off times hold out of the partition through the
+       partition's one-arc Liberty views, which are up to 239 ps optimistic
+       (pred_taken at FF), and release 1.3 moves hold-repair cells at that
+       boundary.
+     - medium
+     - Flat timing of both levels (scripts/flat_timing.sh) is the check that
+       proves hold out of the partition. It is part of ``make signoff`` and
+       runs on the final netlists and parasitics of every routed build.
+     - Flat timing, every mode at SS and FF
+     - run 27

@@ -39,6 +39,34 @@ export BUMPS_CSV = $(PROJECT_DIR)/flow/ifu/bumps.csv
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ifu/clock_gates.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ifu/pins.tcl
 
+# clock tree
+# Left to choose, the tree builder took BUFx24 for every buffer, leaves of
+# about 16 flops included, and in run 26 the top's 559 tree buffers drew
+# 4.3 mW of the 16.2 mW that the top's standard cells draw at the workload.
+# Leaf clusters now get BUFx6f, and the root and branch points BUFx12f. At
+# global route this drew 0.3 mW less than BUFx24 at the root and branch
+# points, with less skew and fewer hold cells. BUFx4f leaves drew another
+# 0.16 mW but reached 60.6 ps of clock slew at TT on a flop (limit 60). The
+# register files' own clock buffers are BUFx16f.
+IFU_CTS_BUFFERS ?= BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
+IFU_CTS_SINK_BUFFER ?= BUFx6f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(IFU_CTS_BUFFERS)} \
+  -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer $(IFU_CTS_SINK_BUFFER)
+export IFU_REGFILE_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+
+# hold
+# Run 26 repaired hold with 5,162 BUFx2, 3,297 of them on paths from input
+# ports, whose earliest arrival is the registers' mean clock arrival, and
+# most of the rest on the register files' 50 ps hold. The tree stage may use
+# the kit's delay cells (flow/scripts/cts_post.tcl), which the platform's
+# dont-use pattern *xp* removes. The margin comes from run 26's routed flat
+# timing at FF: the paths that the tree stage repaired to 15 ps kept at least
+# 11.3 ps, and the top ended 5.5 ps under the margin, so 11 ps leaves the
+# specification's 5 ps at FF.
+export IFU_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 11
+
 # repair
 # Run 13 left three pins 0.6 ps over the 320 ps slew limit at FF once routed,
 # so repair aims 10% under it.
@@ -72,6 +100,11 @@ export IFU_SCAN_BY_GATE = 1
 export IFU_ECO_SETUP_MARGIN = 10
 export IFU_ECO_BOUNDARY_MARGIN = 10
 export IFU_ECO_HOLD_MARGIN = 5
+
+# leakage recovery after the setup ECO (flow/scripts/eco_vt.tcl): SLVT cells
+# with more than 15 ps of setup slack at SS go back to RVT or LVT, 5 ps
+# above the ECO's own margin
+export IFU_VT_RECOVERY_MARGIN = 15
 
 # GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds

@@ -30,3 +30,7 @@ export IFU_SCAN_CHAINS = clk:0,1
 # final report
 # The partition's supply is VDD_PRED, which the platform's default omits.
 export PWR_NETS_VOLTAGES = VDD_PRED 0.7
+
+# leakage recovery in the final stage (flow/scripts/eco_vt.tcl): SLVT cells
+# with more than 15 ps of setup slack at SS go back to RVT or LVT
+export IFU_VT_RECOVERY_MARGIN = 15

@@ -260,6 +260,15 @@ dict for {name entries} $pins_of {
     continue
   }
 
+  # With small leaf buffers the leaf's cell is too weak for the wire up the
+  # macro's pin edge (58 ps of slew at TT on rclk against the 60 ps limit,
+  # BUFx6f leaves), so a level may name the cell (IFU_REGFILE_CLOCK_BUFFER).
+  if {[info exists ::env(IFU_REGFILE_CLOCK_BUFFER)]} {
+    set master [[ord::get_db] findMaster $::env(IFU_REGFILE_CLOCK_BUFFER)]
+    if {$master eq "NULL"} {
+      error "cts_post.tcl: no cell $::env(IFU_REGFILE_CLOCK_BUFFER)"
+    }
+  }
   set buffer [odb::dbInst_create $block $master clkbuf_regfile_$added]
   set net [odb::dbNet_create $block clknet_regfile_$added]
   $net setSigType CLOCK
@@ -283,8 +292,31 @@ source $::env(IFU_SDC)
 estimate_parasitics -placement
 
 # timing repair
+# Hold is repaired with the kit's delay cells allowed (IFU_HOLD_CELLS), which
+# the platform's dont-use pattern *xp* removes with the small cells. Most hold
+# misses at this stage are the register files' 50 ps hold on every input, and
+# a chain of BUFx2 spends area and switching power on each picosecond. The
+# delay cells go back on the dont-use list once hold is repaired, so that
+# setup repair never picks them.
 repair_timing_helper -setup
+set hold_cells {}
+if {[info exists ::env(IFU_HOLD_CELLS)]} {
+  foreach pattern $::env(IFU_HOLD_CELLS) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] == 0} {
+      error "cts_post.tcl: no library cell matches $pattern"
+    }
+    lappend hold_cells {*}$cells
+  }
+}
+if {[llength $hold_cells] > 0} {
+  unset_dont_use $hold_cells
+  puts "Hold repair: [llength $hold_cells] delay cells allowed"
+}
 repair_timing_helper -hold
+if {[llength $hold_cells] > 0} {
+  set_dont_use $hold_cells
+}
 
 # The hold buffers on the input ports cost setup at SS (a BUFx2 on 31 loads
 # in the first top run), so setup is repaired once more.

@@ -21,10 +21,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-set ::eco_vt_setup_margin $::env(IFU_ECO_SETUP_MARGIN)
-set ::eco_vt_boundary_margin $::env(IFU_ECO_BOUNDARY_MARGIN)
-set ::eco_vt_hold_margin $::env(IFU_ECO_HOLD_MARGIN)
-set ::eco_vt_rounds [expr {[info exists ::env(IFU_ECO_ROUNDS)] ? $::env(IFU_ECO_ROUNDS) : 6}]
+# A level without IFU_ECO_SETUP_MARGIN runs only the leakage recovery below.
+set ::eco_vt_setup [info exists ::env(IFU_ECO_SETUP_MARGIN)]
+if {$::eco_vt_setup} {
+  set ::eco_vt_setup_margin $::env(IFU_ECO_SETUP_MARGIN)
+  set ::eco_vt_boundary_margin $::env(IFU_ECO_BOUNDARY_MARGIN)
+  set ::eco_vt_hold_margin $::env(IFU_ECO_HOLD_MARGIN)
+  set ::eco_vt_rounds [expr {[info exists ::env(IFU_ECO_ROUNDS)] ? $::env(IFU_ECO_ROUNDS) : 6}]
+} else {
+  set ::eco_vt_rounds 0
+}
 set ::eco_vt_partition u_predictor
 
 # timing on the routed wires
@@ -77,11 +83,17 @@ proc ::eco_vt_worst {kind} {
 
 # a path that ends at a pin of the partition
 proc ::eco_vt_boundary {path} {
+  if {$::eco_vt_partition eq ""} {
+    return 0
+  }
   return [string match "$::eco_vt_partition/*" [get_full_name [get_property $path endpoint]]]
 }
 
 # the worst slack of the paths into the partition, in ps
 proc ::eco_vt_boundary_worst {} {
+  if {[get_cells -quiet $::eco_vt_partition] eq ""} {
+    return "none"
+  }
   set pins [get_pins $::eco_vt_partition/* -filter "direction == input"]
   set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 \
     -sort_by_slack -endpoint_path_count 1] 0]
@@ -167,53 +179,232 @@ for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
   }
 }
 
-# slew: the driver of each pin over 95% of its limit takes its SLVT twin
-# Run 23 left 28 loads of one BUFx10 13 ps over the 320 ps limit at FF in
-# sign-off, after the flow's repair had aimed 10% under it.
 set limit [expr {0.95 * 320}]
 set_max_transition $limit [current_design]
 set report [file join $::env(RESULTS_DIR) eco_vt_slew.txt]
-report_check_types -max_slew -violators > $report
-set stream [open $report]
-set lines [split [read $stream] \n]
-close $stream
-file delete $report
-set drivers {}
-foreach line $lines {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
+
+if {$::eco_vt_setup} {
+  # slew: the driver of each pin over 95% of its limit takes its SLVT twin
+  # Run 23 left 28 loads of one BUFx10 13 ps over the 320 ps limit at FF in
+  # sign-off, after the flow's repair had aimed 10% under it.
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $report
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$driver instance]
+      dict set drivers [get_full_name $inst] $inst
+    }
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
+  set slew_swaps 0
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    set twin [::eco_vt_twin $master]
+    if {$twin eq "" || [::eco_vt_clock_cell $name $master]} {
+      continue
+    }
+    replace_cell $inst $twin
+    if {[::eco_vt_hold_slack $inst] < $::eco_vt_hold_margin} {
+      replace_cell $inst $master
+      incr ::eco_vt_undone
+      continue
+    }
+    lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master $twin]
+    incr slew_swaps
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$driver instance]
-    dict set drivers [get_full_name $inst] $inst
-  }
+  puts "ECO slew: [dict size $drivers] drivers of pins over [format %.0f $limit] ps, $slew_swaps swapped"
+  ::eco_vt_report "after the slew swaps"
 }
-set slew_swaps 0
-dict for {name inst} $drivers {
-  set master [get_property $inst ref_name]
-  set twin [::eco_vt_twin $master]
-  if {$twin eq "" || [::eco_vt_clock_cell $name $master]} {
-    continue
-  }
-  replace_cell $inst $twin
-  if {[::eco_vt_hold_slack $inst] < $::eco_vt_hold_margin} {
-    replace_cell $inst $master
-    incr ::eco_vt_undone
-    continue
-  }
-  lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master $twin]
-  incr slew_swaps
-}
-puts "ECO slew: [dict size $drivers] drivers of pins over [format %.0f $limit] ps, $slew_swaps swapped"
-::eco_vt_report "after the slew swaps"
 
 puts "ECO: [llength $::eco_vt_swapped] cells swapped to SLVT, $::eco_vt_undone undone for hold,\
   $::eco_vt_skipped left for hold"
-# one line a swap: instance, old cell, new cell
+
+# leakage recovery
+# With IFU_VT_RECOVERY_MARGIN (ps) set, every SLVT cell outside the clock tree
+# whose setup slack at the slow corner is above that margin takes its RVT
+# twin, all at once. Then, in rounds, each swapped cell whose own slack or
+# the slack of a cell driving it is under the margin steps back, RVT to LVT
+# and LVT to SLVT, until none is under it. A cell that the setup ECO or the
+# slew swaps above have just taken to SLVT stays. A higher threshold only
+# slows a cell, so hold can only gain. The slew check is repeated at the
+# end, and the driver of a pin then over 95% of the limit goes back to SLVT.
+proc ::eco_vt_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the setup slack through a cell and through the drivers of its inputs, which
+# see its input capacitance
+proc ::eco_vt_local_slack {inst} {
+  set worst [::eco_vt_setup_slack $inst]
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $driver slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(IFU_VT_RECOVERY_MARGIN)]} {
+  set margin $::env(IFU_VT_RECOVERY_MARGIN)
+  set keep {}
+  foreach entry $::eco_vt_swapped {
+    dict set keep [lindex $entry 0] 1
+  }
+  set slvt_cells 0
+  set recovered {}
+  foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)SL$} $master -> base]} {
+      continue
+    }
+    if {[get_pins -quiet -of_objects $inst -filter "direction == output"] eq ""} {
+      continue
+    }
+    incr slvt_cells
+    set name [get_full_name $inst]
+    if {[::eco_vt_clock_cell $name $master] || [dict exists $keep [[sta::sta_to_db_inst $inst] getName]]} {
+      continue
+    }
+    if {[[ord::get_db] findMaster ${base}R] eq "NULL" || [[ord::get_db] findMaster ${base}L] eq "NULL"} {
+      continue
+    }
+    # A port drives a net without a driver pin to time, so cells on input
+    # ports stay.
+    set on_port 0
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] ne ""} {
+        set on_port 1
+      }
+    }
+    if {!$on_port && [::eco_vt_setup_slack $inst] > $margin} {
+      dict set recovered $name [list $inst $master R $base]
+    }
+  }
+  set candidates [dict size $recovered]
+  set worst_before [::eco_vt_worst max]
+  dict for {name entry} $recovered {
+    lassign $entry inst master vt base
+    replace_cell $inst ${base}R
+  }
+
+  # step back where the margin is not kept
+  for {set round 1} {$round <= 4} {incr round} {
+    set back {}
+    dict for {name entry} $recovered {
+      if {[::eco_vt_local_slack [lindex $entry 0]] < $margin} {
+        lappend back $name
+      }
+    }
+    puts "VT recovery round $round: [dict size $recovered] cells above SLVT, [llength $back] under $margin ps"
+    if {[llength $back] == 0} {
+      break
+    }
+    foreach name $back {
+      lassign [dict get $recovered $name] inst master vt base
+      if {$vt eq "R"} {
+        replace_cell $inst ${base}L
+        dict set recovered $name [list $inst $master L $base]
+      } else {
+        replace_cell $inst $master
+        dict unset recovered $name
+      }
+    }
+  }
+
+  # Where the worst path still lost slack, the swapped cells in its
+  # endpoint's fan-in step back to SLVT. A slower side input of a gate on the
+  # path slows the path's transition without being on it (run 26's partition
+  # lost 0.2 ps on the clock gate's enable so).
+  set guarded 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set worst [::eco_vt_worst max]
+    if {$worst >= min($worst_before, $margin) - 0.05} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
+      -endpoint_path_count 1] 0]
+    set neighbours {}
+    foreach cell [get_fanin -to [get_property $path endpoint] -only_cells -flat] {
+      dict set neighbours [get_full_name $cell] 1
+    }
+    set reverted 0
+    foreach name [dict keys $neighbours] {
+      if {[dict exists $recovered $name]} {
+        lassign [dict get $recovered $name] inst master
+        replace_cell $inst $master
+        dict unset recovered $name
+        incr reverted
+        incr guarded
+      }
+    }
+    puts [format "VT recovery guard %d: worst %.1f ps against %.1f before, %d cells back to SLVT" \
+      $round $worst $worst_before $reverted]
+    if {$reverted == 0} {
+      report_checks -path_delay max -fields {slew cap input_pins} -digits 1
+      break
+    }
+  }
+
+  # slew once more
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $report
+  set slew_undone 0
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver_name [get_full_name [$driver instance]]
+      if {[dict exists $recovered $driver_name]} {
+        lassign [dict get $recovered $driver_name] inst master
+        replace_cell $inst $master
+        dict unset recovered $driver_name
+        incr slew_undone
+      }
+    }
+  }
+  set to_rvt 0
+  dict for {name entry} $recovered {
+    lassign $entry inst master vt base
+    lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master ${base}$vt]
+    if {$vt eq "R"} {
+      incr to_rvt
+    }
+  }
+  puts "VT recovery: $slvt_cells SLVT cells, $candidates with more than $margin ps of setup slack,\
+    [dict size $recovered] taken back ($to_rvt to RVT), $guarded kept for the worst path,\
+    $slew_undone undone for slew"
+  ::eco_vt_report "after the leakage recovery"
+}
+
+# one line a swap, in order: instance, old cell, new cell
 set stream [open $::env(IFU_ECO_SWAPS) w]
 foreach entry $::eco_vt_swapped {
   puts $stream [join $entry " "]

@@ -63,11 +63,12 @@ foreach net [$block getNets] {
 }
 puts "Upper grid: $slivers sliver vias taken out"
 
-# setup ECO by threshold-voltage swaps, where the level asks for it
+# setup ECO and leakage recovery by threshold-voltage swaps, where the level
+# asks for them (IFU_ECO_SETUP_MARGIN, IFU_VT_RECOVERY_MARGIN)
 # flow/scripts/eco_vt.tcl times the filled database in a process of its own
-# and lists its swaps. They are applied here, where nothing has been
+# and lists its swaps in order. They are applied here, where nothing has been
 # extracted, so the routed wires are written as the router left them.
-if {[info exists ::env(IFU_ECO_SETUP_MARGIN)]} {
+if {[info exists ::env(IFU_ECO_SETUP_MARGIN)] || [info exists ::env(IFU_VT_RECOVERY_MARGIN)]} {
   set ::env(IFU_ECO_SWAPS) [file join $::env(REPORTS_DIR) eco_vt_swaps.txt]
   file delete $::env(IFU_ECO_SWAPS)
   exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
