@@ -3,7 +3,7 @@ ifu,bench_bundles_per_cycle,1
 ifu,bench_taken_branch_bubbles,1
 ifu,bench_workload_end_ns,13047
 ifu,bench_workload_start_ns,7964
-ifu,cell_area_um2,5840.89
+ifu,cell_area_um2,5482
 ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
 ifu,excepted_endpoints,150
@@ -11,11 +11,11 @@ ifu,exceptions,11
 ifu,hold_slack_ns,0.009473
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,60.8969
+ifu,power_mw,59.1
 ifu,setup_slack_ns,0.008112
 ifu,synth_cells,35932
 ifu,timed_endpoints,37493
-ifu,wire_length_um,299114
+ifu,wire_length_um,292400
 ifu_predictor,bench_taken_branch_bubbles,1
 ifu_predictor,bench_workload_end_ns,13047
 ifu_predictor,bench_workload_start_ns,7964
