@@ -81,6 +81,14 @@ foreach entry $found {
   }
   # the net by its driver, since bus names are escaped in the database
   set inst [$::eco_slew_block findInst [join [lrange [split $driver /] 0 end-1] /]]
+  # A flop named after a bit of a bus keeps escaped brackets in the database
+  # (run 27 stopped here on a scan input), so the timer's pin gives it.
+  if {$inst eq "NULL"} {
+    set pin [sta::find_pin $driver]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
   if {$inst eq "NULL"} {
     error "eco_slew.tcl: driver $driver of $net_name not in the database"
   }
