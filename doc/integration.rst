@@ -460,7 +460,7 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 26, at sign-off's load (each register file at
+   Measured figures of run 27, at sign-off's load (each register file at
    the power its Liberty view gives for the workload, 4.70 to 4.72 mW, which
    is above the 2.0 and 3.0 mW of the peak load):
 
@@ -474,14 +474,14 @@ measured from ideal sources at the bump sites.
         - To spare
       * - ``ifu``
         - VDD
-        - 1.24% (8.7 mV)
+        - 1.21% (8.5 mV)
         - 1.8%
-        - 0.56 points
+        - 0.59 points
       * - ``ifu``
         - VSS
-        - 1.59% (11.1 mV)
+        - 1.54% (10.7 mV)
         - 1.8%
-        - 0.21 points
+        - 0.26 points
       * - ``ifu``
         - VDD_PRED
         - 0.05% (0.4 mV)
@@ -498,8 +498,8 @@ measured from ideal sources at the bump sites.
         - 0.6%
         - 0.21 points
 
-   Adding both levels, the chip has 1.16 points of the 2.4% left on VDD,
-   0.42 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
+   Adding both levels, the chip has 1.19 points of the 2.4% left on VDD,
+   0.47 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
    (each register file 2.0 or 3.0 mW above its Liberty figure) and is kept
    as built.
 
@@ -565,41 +565,41 @@ Known limits
   model that pass through a macro, is an estimate.
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
-* The margins left at sign-off are small: at the top +8.1 ps of setup at SS
-  and +9.5 ps of hold at FF, in the partition +3.6 ps of setup and +12.9 ps
-  of hold (run 26). They hold only with the port budgets above.
+* The margins left at sign-off are small: at the top +10.9 ps of setup at
+  SS and +3.1 ps of hold at FF, in the partition +3.6 ps of setup and
+  +12.9 ps of hold (run 27). The top's hold margin is on a register's path
+  to a loop-buffer register file's write data. They hold only with the port
+  budgets above.
+* Hold out of the partition is proven by flat timing of both levels
+  (scripts/flat_timing.sh), not by the top's sign-off, which reads the
+  partition through one-arc views that are up to 239 ps optimistic for hold.
 * Slew at the block's output ports and the partition's input pins is at
   most 269.4 ps at SS (84% of 0.32 ns, ``u_predictor/restore_ras_ptr[3]``)
   and 153.6 ps at FF in sign-off's extraction, with the outputs loaded by
   10 fF (run 26). The highest output port is ``scan_out[2]`` at 257.4 ps at
   SS. A load above 10 fF at a port raises its slew.
 * The Liberty views of ``ifu`` agree with flat timing of the routed block
-  (run 26, ``func_pred_on`` at SS and FF, each port's worst path, view minus
-  flat) as follows: output setup is nowhere optimistic (at most -0.1 ps at
-  SS, +0.4 ps at FF); output hold is at most +5.7 ps at SS and +2.6 ps at
-  FF but for one port; inputs are at most +5.3 ps at setup and +5.1 ps at
-  hold. The arcs over 5 ps, and their causes:
+  (run 27, ``func_pred_on`` at SS and FF, each port's worst path, view minus
+  flat) as follows: output setup is nowhere optimistic (at most 0.0 ps at
+  SS, +0.1 ps at FF); output hold is at most +4.5 ps at SS and +3.7 ps at
+  FF but for one port; input setup is at most +4.5 ps; input hold is at
+  most +3.0 ps (p99) but for two ports. The arcs over 5 ps, and their
+  causes:
 
-  - ``scan_out[6]``, hold, +27.2 ps at SS and +7.4 ps at FF. Its fastest
+  - ``scan_out[6]``, hold, +24.1 ps at SS (+3.7 ps at FF). Its fastest
     path starts inside the partition and leaves through the partition's
     ``scan_out[0]`` and the PRED_ISO clamp. The top's views are written
     with the partition's Liberty view, whose clock-to-output arcs come from
-    the partition's slowest path, and that pin reads 25 ps optimistic at
-    hold at SS in the partition's own comparison.
-  - 575 outputs at hold (+5.0 to +5.7 ps) and 432 inputs at setup (+5.1 to
-    +5.3 ps), at SS only (2.3 to 2.7 ps at FF): the two checks timed on the
-    early clock. The view's ``clk`` pin carries the clock root net's whole
-    capacitance (5.86 fF) as one load; flat, the same driver sees the net's
-    reduced RC (4.72 fF). With the SDC's BUFx2 on ``clk`` the view's clock
-    therefore arrives 3.2 ps later at SS with a 47 ps edge instead of 41 ps.
-  - ``scan_in[6]``, hold, +5.1 ps at SS and +5.0 ps at FF. Its path enters
-    the partition's chain 6 at ``u_mbist.fail_map[2]``, so the view's arc
-    goes through the partition's Liberty view, which reads the same pin
-    1.3 ps pessimistic in the partition's own comparison. The cause of the
-    gap at the top was not traced; it does not scale with the corner, so it
-    is not the clock-pin load above.
+    the partition's slowest path.
+  - ``scan_in[6]`` and ``scan_in[7]``, hold, +7.1 and +5.6 ps at SS, +6.9
+    and +5.4 ps at FF. Both enter the partition's chains, so the view's arc
+    goes through the partition's Liberty view, which keeps one arc a pin.
+    The gap was not traced further. It does not scale with the corner.
 
-  Hold at ``scan_out[6]`` and ``scan_out[7]`` should be timed with the
-  netlist and SPEF of both levels.
+  The systematic +5 ps on the early-clock checks at SS of run 26 (the
+  ``clk`` pin's lumped root-net capacitance) is down to +4.5 ps with the
+  BUFx12f root buffer.
+  Hold at ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]`` and
+  ``scan_out[7]`` should be timed with the netlist and SPEF of both levels.
 * The Liberty views do not model ``func_pred_off`` on its own, and
   ``test_mode`` has no arcs in them.

@@ -397,3 +397,25 @@ cells of both levels, taps and macros over the top's core.
      - 5,841 um2 top cells
      - 35,932 and 4,860 (synthesis)
      - top 9.7%, both 11.0%
+   * - :doc:`27_power_recovery_release`, 27j
+     - ifu
+     - 5_1_grt of run 26's placement, BUFx6f leaves, BUFx12f root and branch points, delay cells for hold at 11 ps
+     - +0.2
+     - 0
+     - +11.0
+     - 0
+     - n/a
+     - 5,481 um2 top cells
+     - 1,194 hold cells (5,162 in run 26)
+     - not measured
+   * - :doc:`27_power_recovery_release`
+     - both
+     - 6_final, new clock tree and hold repair, setup ECO and leakage recovery, whole sign-off
+     - +10.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 5,482 um2 top cells
+     - 35,932 and 4,860 (synthesis)
+     - top 8.1%, partition 15.7%

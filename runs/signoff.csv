@@ -3,19 +3,19 @@ ifu,bench_bundles_per_cycle,1
 ifu,bench_taken_branch_bubbles,1
 ifu,bench_workload_end_ns,13047
 ifu,bench_workload_start_ns,7964
-ifu,cell_area_um2,5482
+ifu,cell_area_um2,5481.66
 ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
 ifu,excepted_endpoints,150
 ifu,exceptions,11
-ifu,hold_slack_ns,0.009473
+ifu,hold_slack_ns,0.003053
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,59.1
-ifu,setup_slack_ns,0.008112
+ifu,power_mw,58.8584
+ifu,setup_slack_ns,0.010892
 ifu,synth_cells,35932
 ifu,timed_endpoints,37493
-ifu,wire_length_um,292400
+ifu,wire_length_um,291581
 ifu_predictor,bench_taken_branch_bubbles,1
 ifu_predictor,bench_workload_end_ns,13047
 ifu_predictor,bench_workload_start_ns,7964
@@ -26,8 +26,8 @@ ifu_predictor,excepted_endpoints,0
 ifu_predictor,exceptions,2
 ifu_predictor,hold_slack_ns,0.012947
 ifu_predictor,period_ns,1.176
-ifu_predictor,power_mw,20.9268
-ifu_predictor,setup_slack_ns,0.003554
+ifu_predictor,power_mw,20.9199
+ifu_predictor,setup_slack_ns,0.003562
 ifu_predictor,synth_cells,4860
 ifu_predictor,timed_endpoints,3680
 ifu_predictor,wire_length_um,34842.7

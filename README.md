@@ -10,7 +10,7 @@ files (gshare table and a two-way BTB).
 
 ![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 26 with its power grid and wiring
+The picture is the routed top of run 27 with its power grid and wiring
 hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
 The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
 with its gshare and BTB register files, and the loop buffer's tag and data
@@ -20,69 +20,80 @@ approximate. The prefetch queue lies below the loop buffer, the boundary
 tree in the middle, and the aligner and slot router toward the issue ports
 on the south edge, with fetch control west of them below the partition.
 
-**Status: release 1.2, signed off.** Both levels give SIGNOFF PASS in one
-`make signoff` from a fresh clone (run 26): the partition `ifu_predictor`
-with 27 checks passed and the top `ifu` with 29, and `signoff run
---release` gives SIGNOFF PASS at both levels on the same build. Every one of
-the project's own checks passes on run 26's final netlists and layout.
-Nothing is pending: the project has no `signoff/pending` file.
+**Status: release 1.3, STATUS_LINE** Both levels give SIGNOFF_VERDICTS in
+one `make signoff` from a fresh clone (run 27), and `signoff run --release`
+gives RELEASE_VERDICTS at both levels on the same build. OWN_CHECKS_LINE
 
 Sign-off counts each register file at the power that its Liberty view gives
-for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (run 26,
-`make check-macro-power`), which is above the specification's peak load of
-2.0 mW a 64x64 and 3.0 mW a 128x64 (22 mW). The IR figures below are for
-that load. Releases 1.0 and 1.1 were judged at a higher load, under limits
-that added 2.0 or 3.0 mW to each macro's Liberty figure (64 mW for the
-nine); the grid, bump map, M9 assignment and loop-buffer channel straps
-built for that load are kept as built.
+for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (`make
+check-macro-power`), which is above the specification's peak load of 2.0 mW
+a 64x64 and 3.0 mW a 128x64 (22 mW). The IR figures below are for that
+load. Releases 1.0 and 1.1 were judged at a higher load, under limits that
+added 2.0 or 3.0 mW to each macro's Liberty figure (64 mW for the nine);
+the grid, bump map, M9 assignment and loop-buffer channel straps built for
+that load are kept as built.
 
 **RTL freeze:** the RTL is frozen at commit 0cfad85, the last commit that
 changed rtl/. Later changes are to the flow, the testbench and the checks.
+The testbench equals its locked copy of release 1.2.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design of commit 75e8725. `make signoff` ran in a fresh
-clone of that commit with an empty build folder (run 26, exit 0 after
-2 h 36 min on this machine); later commits change only documents and run
-records. The verdicts of that run:
+Release 1.3 is the design of commit cc7bc50. `make signoff` ran in a
+fresh clone with an empty build folder (run 27) and stopped once, after the
+top's detailed routing, on a fault in the slew ECO; the fix (commit cc7bc50)
+touches only that stage's script, and the same clone, pulled to it, went on
+from the global-route database. The verdicts:
 
-    SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+VERDICT_BLOCK
 
-and of `signoff run signoff/<level>.toml --release` on the same build:
+What 1.3 changes against 1.2:
 
-    SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+* the top's clock tree has BUFx6f leaves and BUFx12f at the root and branch
+  points, where the tree builder had used BUFx24 for all 559 buffers;
+* the top's tree stage repairs hold with the kit's HB delay cells, which the
+  platform's dont-use pattern removed, to an 11 ps margin set from run 26's
+  routed hold instead of a flat 15 ps; the register files take BUFx16f
+  clock buffers;
+* the final stage of both levels takes SLVT cells with more than 15 ps of
+  setup slack back to RVT or LVT (leakage recovery, flow/scripts/eco_vt.tcl);
+* the slew ECO finds a driver whose name holds a bus bit;
+* `make report-breakdown` (scripts/breakdown.py) splits both levels'
+  standard-cell power by class and the hold-repair cells by the path they
+  serve, and gives the routed hold slack of the tree stage's repairs.
 
-(`lock` reads not applicable in a clone that has no locked copy beside it;
-the lock check of this checkout passes.) Every one of the project's own
-checks passed on run 26's final netlists and layout: IR feed points,
-four-state, isolation, scan shift, SLVT share, bump map, utilization, UPF,
-flat timing, idle power, register-file load and port slew.
+The partition's tree and hold repair are as in 1.2: its trials with smaller
+leaves or delay cells missed setup on the clock gate's enable and hold on
+the register files' read addresses at the tree stage (runs/27).
 
-What 1.2 changes against 1.1 (commit 6f2fd63, run 25):
+Before and after, from runs 26 and 27 (sign-off's figures, and the
+project's breakdown, idle power and SLVT checks):
 
-* the locked limits of both levels count the register files at their
-  Liberty power alone; the top's static IR on VSS now passes (1.59% against
-  1.8%, was 2.09%), and the pending list is empty;
-* the slew ECO after the top's detailed routing also repeats nets of few
-  loads and nets that reach a port: run 26 added five repeaters, on two scan
-  ports (316 and 309 ps before) and three INVx1-driven partition pins (289
-  to 304 ps), so every port and partition input is within 90% of the slew
-  limit in sign-off's extraction (worst 269.4 ps, 84.2%, at SS);
-* the top's Liberty is a library of the slowest paths (`ifu_SS_max.lib`)
-  and one of the fastest (`ifu_SS_min.lib`) a corner, with clock-to-output
-  arcs at the port and no internal net capacitance on the output pins; the
-  worst optimistic hold arc went from 231 ps to 27 ps (`scan_out[6]`, at
-  SS), and output setup is nowhere optimistic (runs/26, doc/integration.rst);
-* two own checks: the register-file load (scripts/macro_power.py) and the
-  slew at ports and partition inputs (scripts/port_slew.sh).
+| Figure | Run 26 (1.2) | Run 27 (1.3) |
+| --- | --- | --- |
+| Top hold-repair cells: input port to register file, to register, to scan input | 1,714, 1,566, 17 | 467, 297, 7 |
+| Top hold-repair cells: register to register, to register file, to scan input | 1,399, 91, 375 | 285, 67, 64 |
+| Top hold-repair cells, all (area) | 5,162 BUFx2 (376.3 um2) | 1,154 HB4xp67 and 33 buffers (120.2 um2) |
+| Partition hold-repair cells | 512 BUFx2 | 512 BUFx2 |
+| Standard-cell power at the workload, both levels | 18.270 mW | 16.464 mW (-9.9%) |
+| Top clock tree, register clock pins, registers, combinational, hold cells (mW) | 4.288, 2.811, 2.307, 5.878, 0.962 | 3.188, 2.812, 2.320, 5.916, 0.212 |
+| Partition standard cells | 2.024 mW | 2.017 mW |
+| Leakage at TT, top and partition | 81.5 and 20.1 uW | 65.9 and 16.5 uW |
+| SLVT share, top and partition | 9.7% and 20.7% | 8.1% and 15.7% |
+| Top standard-cell area | 5,840.9 um2 | 5,481.7 um2 |
+| Setup at SS, top and partition | +8.1 and +3.6 ps | +10.9 and +3.6 ps |
+| Hold at FF, top and partition | +9.5 and +12.9 ps | +3.1 and +12.9 ps |
+| Idle share | 13.72% | 12.88% |
+| Static IR, top VDD, VSS, VDD_PRED | 1.24%, 1.59%, 0.05% | 1.21%, 1.54%, 0.05% |
+| Static IR, partition VDD_PRED, VSS | 0.38%, 0.39% | 0.38%, 0.39% |
 
-A GDS comparison with run 25 (scripts/gds_xor.py) finds the partition's
-layout the same and the top's different only where the ECO acted: the five
-repeaters and their rerouted nets, the fill around them, and one flop whose
-threshold-voltage swap the final stage's setup ECO chose differently (240
-swaps against 241).
+Two of the recovery targets are missed and stand in signoff/pending:
+standard-cell power is 9.9% under run 26, against 10% (16.464 mW against
+16.4 mW, after three attempts), and the top's hold at FF is +3.1 ps, against
+the 5 ps to keep (one attempt). Sign-off's own bar for hold is 0, so both
+verdicts stand. The register-file write path that sets the hold figure is
+described in runs/27.
+
 
 ## Targets
 
@@ -97,17 +108,19 @@ Liberty views and are estimates.
 | Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 26 |
 | Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 26 |
 | Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 26 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +8.1 ps (after the setup ECO; -29.1 ps before it) | run 26 |
-| Hold at FF, routed, every mode | 0 | partition +12.9 ps; top +9.5 ps | run 26 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +10.9 ps (after the setup ECO; -43.2 ps before it) | run 27 |
+| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +3.1 ps, under the 5 ps margin (pending) | run 27 |
 | Slew at every pin, every corner | 0.32 ns | partition 0.23 ns; top 0.27 ns at SS, 0.26 ns at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 26 |
 | Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 269.4 ps (84.2%) at SS, `u_predictor/restore_ras_ptr[3]`; 153.6 ps at FF (was 315.8 ps at `scan_out[0]`, run 25) | run 26, own script |
-| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.24% (0.56 points to spare), VSS 1.59% (0.21), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 26 |
+| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 27 |
 | Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 26, own script |
 | Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; the same in run 26 |
 | Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup -0.1 ps at SS, +0.4 ps at FF; hold +5.7 ps at SS but for scan_out[6] (+27.2); inputs +5.3 ps setup at SS (causes in doc/integration.rst) | run 26, own script |
-| SLVT share of standard cells | at most 32% | top 9.7%, partition 20.7%, both 11.0% (final) | run 26, own script |
-| Idle standard-cell power | at most 15% of full load | 13.72% (2.51 of 18.27 mW) | run 26, own script |
-| Flat timing of both levels, every mode | 0 | setup +8 ps at SS, hold +9 ps at FF | run 26, own script |
+| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both SLVT_BOTH (final, after the leakage recovery) | run 27, own script |
+| Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 27, own script |
+| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | run 27, own script |
+| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,481.7 um2 | run 27 |
+| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +11 ps at SS, hold +3 ps at FF | run 27, own script |
 | Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 26, own script |
 | Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 26, own script |
 | Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 26, own script |
