@@ -283,4 +283,61 @@ The top's standard-cell area fell from 5,840.9 to 5,481.7 um2 and its clock
 tree from 295.1 to 198.0 um2. Flat timing of both levels passes with setup
 +11 ps at SS and hold +3 ps at FF, both on the top's own paths.
 
-RESULTS_PLACEHOLDER
+Sign-off of run 27, and ``signoff run --release`` on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The first release run of the top was started before ``make signoff`` had
+signed off the partition, and it stopped on ``macro.report: there is no file
+build/signoff/ifu_predictor/report.json`` in power, ir and levels; started
+again after it, it passed. Static IR: top VDD 1.21%, VSS 1.54%, VDD_PRED
+0.05% (limit 1.8%); partition VDD_PRED 0.38% and VSS 0.39% (limit 0.6%), at
+the same points as in run 26. Port slew (own check): worst 284.2 ps at SS
+(88.8%, ``u_predictor/restore_history[8]``) and 159.0 ps at FF. SLVT share
+9.1% over both levels. Every own check passed.
+
+The top's views were written again by ``make handoff`` and compared with
+flat timing of both levels (scripts/boundary_compare.sh, ``func_pred_on``
+at SS and FF):
+
+.. code-block:: text
+
+   corner direction check   pins      min   median      p99      max   >5ps  worst pin (view - flat, ps)
+   SS     input     hold     511     -0.1      1.5      3.0      7.1      2  scan_in[6] +7.1
+   SS     input     setup    513      0.5      4.2      4.3      4.5      0  rst_n +4.5
+   SS     output    hold     600    -15.0      4.5      4.5     24.1      1  scan_out[6] +24.1
+   SS     output    setup    600     -1.1     -0.2     -0.1     -0.0      0  ic_req_addr[31] -0.0
+   FF     input     hold     511     -0.7      0.4      2.5      6.9      2  scan_in[6] +6.9
+   FF     input     setup    513     -5.0      1.5      1.7      1.8      0  rst_n +1.8
+   FF     output    hold     600    -22.6      1.8      1.9      3.7      0  scan_out[6] +3.7
+   FF     output    setup    600     -1.0     -0.3     -0.3      0.1      0  scan_out[7] +0.1
+
+The early-clock checks at SS, which read about +5 ps in run 26 because of
+the ``clk`` pin's lumped root-net load, now read at most +4.5 ps with the
+BUFx12f root buffer. The arcs over 5 ps are ``scan_out[6]`` (hold), and
+``scan_in[6]`` and ``scan_in[7]`` (hold), all through the partition's
+one-arc Liberty view. They are named in the integration notes. The
+partition's own views read as in run 26: output hold up to 242 ps
+optimistic (``pred_taken``), output setup at FF up to 54 ps on
+``scan_out[1]``, and inputs within 5.3 ps. Hold out of the partition rests
+on flat timing.
+
+Open
+----
+
+* Standard-cell power is 16.464 mW, 9.9% under run 26, where the target
+  was 16.4 mW. The three attempts are 27f, 27g and 27j (run 27). Most of
+  what is left is the flops' clock pins (3.4 mW), the clock wires and the
+  placement repair buffers (1.6 mW). Clock gating would need an RTL change,
+  which the freeze rules out without a report that asks for it.
+* The top's hold at FF is +3.1 ps against the 5 ps to keep, on a register
+  to register-file write path that lost 8 ps in detailed routing. A hold ECO
+  on the routed database, or a wider margin at the register files' pins, was
+  not tried.
+* Run 27 is not one uninterrupted ``make signoff``: it was resumed after the
+  slew ECO fix from the global-route database that the same clone kept.
+* The ``scan_in[6]`` and ``scan_in[7]`` gaps between the top's view and flat
+  timing were not traced further.

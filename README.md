@@ -20,9 +20,15 @@ approximate. The prefetch queue lies below the loop buffer, the boundary
 tree in the middle, and the aligner and slot router toward the issue ports
 on the south edge, with fetch control west of them below the partition.
 
-**Status: release 1.3, STATUS_LINE** Both levels give SIGNOFF_VERDICTS in
-one `make signoff` from a fresh clone (run 27), and `signoff run --release`
-gives RELEASE_VERDICTS at both levels on the same build. OWN_CHECKS_LINE
+**Status: release 1.3, signed off, with two recovery targets open.** Both
+levels give SIGNOFF PASS in `make signoff` from a fresh clone (run 27): the
+partition `ifu_predictor` with 27 checks passed and the top `ifu` with 29.
+`signoff run --release` gives SIGNOFF PASS at both levels on the same build,
+and every one of the project's own checks passes on run 27's final netlists
+and layout. Two targets of the power and area recovery are missed and stand
+as the project's own rows in `signoff/pending`: standard-cell power is 9.9%
+under release 1.2 instead of 10%, and the top's hold at FF is +3.1 ps where
+5 ps was to be kept.
 
 Sign-off counts each register file at the power that its Liberty view gives
 for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (`make
@@ -45,7 +51,15 @@ top's detailed routing, on a fault in the slew ECO; the fix (commit cc7bc50)
 touches only that stage's script, and the same clone, pulled to it, went on
 from the global-route database. The verdicts:
 
-VERDICT_BLOCK
+    SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and `signoff run signoff/<level>.toml --release` on the same build gives the
+same two lines. (`lock` reads not applicable in a clone that has no locked
+copy beside it; the lock check of this checkout passes.) Every one of the
+project's own checks passed on run 27's final netlists and layout: IR feed
+points, four-state, isolation, scan shift, SLVT share, bump map,
+utilization, UPF, flat timing, idle power, register-file load and port slew.
 
 What 1.3 changes against 1.2:
 
@@ -103,30 +117,30 @@ Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 26, bench |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 26, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 26 |
-| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 26 |
-| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 26 |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 27, bench |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 27, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 27 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 27 |
+| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 27 |
 | Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +10.9 ps (after the setup ECO; -43.2 ps before it) | run 27 |
 | Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +3.1 ps, under the 5 ps margin (pending) | run 27 |
-| Slew at every pin, every corner | 0.32 ns | partition 0.23 ns; top 0.27 ns at SS, 0.26 ns at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 26 |
-| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 269.4 ps (84.2%) at SS, `u_predictor/restore_ras_ptr[3]`; 153.6 ps at FF (was 315.8 ps at `scan_out[0]`, run 25) | run 26, own script |
+| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 27 |
+| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 284.2 ps (88.8%) at SS, `u_predictor/restore_history[8]`; 159.0 ps at FF | run 27, own script |
 | Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 27 |
-| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 26, own script |
-| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; the same in run 26 |
-| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup -0.1 ps at SS, +0.4 ps at FF; hold +5.7 ps at SS but for scan_out[6] (+27.2); inputs +5.3 ps setup at SS (causes in doc/integration.rst) | run 26, own script |
-| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both SLVT_BOTH (final, after the leakage recovery) | run 27, own script |
+| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 27, own script |
+| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 2.9 ps in run 27 |
+| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in doc/integration.rst) | run 27, own script |
+| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.1% (final, after the leakage recovery) | run 27, own script |
 | Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 27, own script |
 | Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | run 27, own script |
 | Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,481.7 um2 | run 27 |
 | Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +11 ps at SS, hold +3 ps at FF | run 27, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 26, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 26, own script |
-| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 26, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 26, own script |
-| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 26, own script |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 26 |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 27, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 27, own script |
+| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 27, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 27, own script |
+| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 27, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 27 |
 
 ## Using it
 
@@ -158,6 +172,7 @@ Other targets:
     make handoff                       # GDS, LEF, min and max Liberty a corner, netlist, SPEF, SDC, UPF, bumps
     make signoff                       # all of the above, both sign-off runs and the own checks
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
+    make report-breakdown              # power by class and hold cells by path, after the idle power and flat timing checks
 
 The top's flow has two ECO stages on its routed database, both inside
 `make final` and so inside `make signoff`:
@@ -172,7 +187,8 @@ The top's flow has two ECO stages on its routed database, both inside
 * in the final stage, a setup and slew ECO (flow/scripts/eco_vt.tcl): cells
   on the worst paths, and the drivers of pins near the slew limit, take
   their SLVT twin, which has the same outline and pins, so nothing moves or
-  reroutes.
+  reroutes. The same stage then takes SLVT cells with more than 15 ps of
+  setup slack back to RVT or LVT, at both levels.
 
 `make signoff` builds both levels from an empty build folder, writes the
 hand-off folder, runs sign-off at both levels and then every one of the
