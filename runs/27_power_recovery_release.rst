@@ -325,6 +325,11 @@ optimistic (``pred_taken``), output setup at FF up to 54 ps on
 ``scan_out[1]``, and inputs within 5.3 ps. Hold out of the partition rests
 on flat timing.
 
+The run started at 00:31, stopped at 02:03 and, resumed at 02:04, ended
+with every sign-off and own check passed at 04:21 (``make report-breakdown``
+gave the tables above). A ``.ci/run`` rehearsal in a fresh clone of commit
+0724b31 with an empty HOME passed 6 of 6 steps.
+
 Open
 ----
 
