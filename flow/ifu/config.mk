@@ -106,5 +106,14 @@ export IFU_ECO_HOLD_MARGIN = 5
 # above the ECO's own margin
 export IFU_VT_RECOVERY_MARGIN = 15
 
+# hold by threshold voltage after the leakage recovery (flow/scripts/eco_vt.tcl):
+# cells of the worst min path to each endpoint under 7 ps at FF step one
+# threshold slower where their setup slack at SS stays above 15 ps. Run 27
+# reached sign-off at +3.1 ps of hold, on a register-to-register-file write
+# path that left global route with 11 ps; on run 27's routed top this stage
+# stepped 16 cells and gave +7.1 ps with setup unchanged at +10.9 ps.
+export IFU_VT_HOLD_MARGIN = 7
+export IFU_VT_HOLD_SETUP_MARGIN = 15
+
 # GDS merge
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ifu_predictor/results/asap7/ifu_predictor/base/6_final.gds

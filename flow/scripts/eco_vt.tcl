@@ -1,4 +1,5 @@
-# Setup ECO on the routed, filled database: threshold-voltage swaps
+# Setup ECO, leakage recovery and hold steps on the routed, filled database:
+# threshold-voltage swaps
 
 # The final stage (final_report.tcl) runs this script in an OpenROAD process
 # of its own, when the level sets IFU_ECO_SETUP_MARGIN (ps), and applies the
@@ -402,6 +403,152 @@ if {[info exists ::env(IFU_VT_RECOVERY_MARGIN)]} {
     [dict size $recovered] taken back ($to_rvt to RVT), $guarded kept for the worst path,\
     $slew_undone undone for slew"
   ::eco_vt_report "after the leakage recovery"
+}
+
+# hold by threshold voltage
+# With IFU_VT_HOLD_MARGIN (ps) set, each endpoint whose hold slack at the
+# fast corner is under that margin has the cells of its worst min path taken
+# one threshold step slower, SLVT to LVT and LVT to RVT, in rounds, until it
+# keeps the margin. A cell steps only where its setup slack at the slow
+# corner, through it and through the drivers of its inputs, stays above
+# IFU_VT_HOLD_SETUP_MARGIN (ps). Run 27's top left global route with 11 ps
+# on a register-to-register-file write path and reached sign-off at +3.1 ps
+# with the same wires and extraction that this script times (3.1 ps here as
+# well), where only cells change and no wire is touched. Where the worst
+# setup path then lost slack, the stepped cells in its endpoint's fan-in go
+# back, and so does a stepped driver of a pin over 95% of the slew limit.
+proc ::eco_vt_slower {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+    set slower [expr {$vt eq "SL" ? "L" : "R"}]
+    if {[[ord::get_db] findMaster ${base}$slower] ne "NULL"} {
+      return ${base}$slower
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(IFU_VT_HOLD_MARGIN)]} {
+  set hold_margin $::env(IFU_VT_HOLD_MARGIN)
+  set setup_floor $::env(IFU_VT_HOLD_SETUP_MARGIN)
+  set worst_before [::eco_vt_worst max]
+  # each stepped cell: instance and its cell before this stage
+  set stepped {}
+  set rounds 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $hold_margin]
+    set under {}
+    foreach path $paths {
+      if {[get_property $path slack] < $hold_margin} {
+        lappend under $path
+      }
+    }
+    if {[llength $under] == 0} {
+      break
+    }
+    # the paths' cells first, each once, since a swap retimes and the
+    # timer's paths are then gone
+    set candidates {}
+    foreach path $under {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name $inst
+        }
+      }
+    }
+    set swaps 0
+    set blocked 0
+    dict for {name inst} $candidates {
+      set master [get_property $inst ref_name]
+      set slower [::eco_vt_slower $master]
+      if {$slower eq "" || [::eco_vt_clock_cell $name $master]} {
+        continue
+      }
+      if {[::eco_vt_local_slack $inst] < $setup_floor} {
+        incr blocked
+        continue
+      }
+      if {![dict exists $stepped $name]} {
+        dict set stepped $name [list $inst $master]
+      }
+      replace_cell $inst $slower
+      incr swaps
+    }
+    incr rounds
+    puts [format "VT hold round %d: %d endpoints under %.1f ps, %d cells a step slower,\
+      %d kept for setup, worst hold %.1f ps" $round [llength $under] $hold_margin $swaps \
+      $blocked [::eco_vt_worst min]]
+    if {$swaps == 0} {
+      break
+    }
+  }
+
+  # setup guard, as in the leakage recovery
+  set guarded 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set worst [::eco_vt_worst max]
+    if {$worst >= min($worst_before, $setup_floor) - 0.05} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
+      -endpoint_path_count 1] 0]
+    set reverted 0
+    foreach cell [get_fanin -to [get_property $path endpoint] -only_cells -flat] {
+      set name [get_full_name $cell]
+      if {[dict exists $stepped $name]} {
+        lassign [dict get $stepped $name] inst master
+        replace_cell $inst $master
+        dict unset stepped $name
+        incr reverted
+        incr guarded
+      }
+    }
+    puts [format "VT hold guard %d: worst setup %.1f ps against %.1f before, %d cells back" \
+      $round $worst $worst_before $reverted]
+    if {$reverted == 0} {
+      break
+    }
+  }
+
+  # slew
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $report
+  set slew_undone 0
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver_name [get_full_name [$driver instance]]
+      if {[dict exists $stepped $driver_name]} {
+        lassign [dict get $stepped $driver_name] inst master
+        replace_cell $inst $master
+        dict unset stepped $driver_name
+        incr slew_undone
+      }
+    }
+  }
+  dict for {name entry} $stepped {
+    lassign $entry inst master
+    lappend ::eco_vt_swapped [list [[sta::sta_to_db_inst $inst] getName] $master \
+      [get_property $inst ref_name]]
+  }
+  puts "VT hold: [dict size $stepped] cells slower after $rounds rounds, $guarded back for setup,\
+    $slew_undone back for slew"
+  ::eco_vt_report "after the hold steps"
 }
 
 # one line a swap, in order: instance, old cell, new cell

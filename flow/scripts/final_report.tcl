@@ -63,8 +63,9 @@ foreach net [$block getNets] {
 }
 puts "Upper grid: $slivers sliver vias taken out"
 
-# setup ECO and leakage recovery by threshold-voltage swaps, where the level
-# asks for them (IFU_ECO_SETUP_MARGIN, IFU_VT_RECOVERY_MARGIN)
+# setup ECO, leakage recovery and hold steps by threshold-voltage swaps,
+# where the level asks for them (IFU_ECO_SETUP_MARGIN, IFU_VT_RECOVERY_MARGIN,
+# IFU_VT_HOLD_MARGIN with the first)
 # flow/scripts/eco_vt.tcl times the filled database in a process of its own
 # and lists its swaps in order. They are applied here, where nothing has been
 # extracted, so the routed wires are written as the router left them.
