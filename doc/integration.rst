@@ -460,7 +460,7 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 27, at sign-off's load (each register file at
+   Measured figures of run 28, at sign-off's load (each register file at
    the power its Liberty view gives for the workload, 4.70 to 4.72 mW, which
    is above the 2.0 and 3.0 mW of the peak load):
 
@@ -566,20 +566,21 @@ Known limits
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
 * The margins left at sign-off are small: at the top +10.9 ps of setup at
-  SS and +3.1 ps of hold at FF, in the partition +3.6 ps of setup and
-  +12.9 ps of hold (run 27). The top's hold margin is on a register's path
-  to a loop-buffer register file's write data. They hold only with the port
+  SS and +7.1 ps of hold at FF, in the partition +3.6 ps of setup and
+  +12.9 ps of hold (run 28). The top's hold margin is on a register's path
+  to a loop-buffer register file's read address, after threshold-voltage
+  steps on the worst hold paths of the routed top. They hold only with the port
   budgets above.
 * Hold out of the partition is proven by flat timing of both levels
   (scripts/flat_timing.sh), not by the top's sign-off, which reads the
   partition through one-arc views that are up to 239 ps optimistic for hold.
 * Slew at the block's output ports and the partition's input pins is at
-  most 269.4 ps at SS (84% of 0.32 ns, ``u_predictor/restore_ras_ptr[3]``)
-  and 153.6 ps at FF in sign-off's extraction, with the outputs loaded by
-  10 fF (run 26). The highest output port is ``scan_out[2]`` at 257.4 ps at
+  most 284.2 ps at SS (88.8% of 0.32 ns, ``u_predictor/restore_history[8]``)
+  and 159.0 ps at FF in sign-off's extraction, with the outputs loaded by
+  10 fF (run 28). The highest output port is ``scan_out[7]`` at 235.8 ps at
   SS. A load above 10 fF at a port raises its slew.
 * The Liberty views of ``ifu`` agree with flat timing of the routed block
-  (run 27, ``func_pred_on`` at SS and FF, each port's worst path, view minus
+  (runs 27 and 28, ``func_pred_on`` at SS and FF, each port's worst path, view minus
   flat) as follows: output setup is nowhere optimistic (at most 0.0 ps at
   SS, +0.1 ps at FF); output hold is at most +4.5 ps at SS and +3.7 ps at
   FF but for one port; input setup is at most +4.5 ps; input hold is at

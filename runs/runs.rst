@@ -419,3 +419,25 @@ cells of both levels, taps and macros over the top's core.
      - 5,482 um2 top cells
      - 35,932 and 4,860 (synthesis)
      - top 8.1%, partition 15.7%
+   * - :doc:`28_hold_steps_closing_run`, 28a
+     - ifu
+     - 6_1_fill of run 27, setup ECO, leakage recovery and hold steps (ECO script's own timing)
+     - +10.9
+     - 0
+     - +7.1
+     - 0
+     - n/a
+     - 5,482 um2 top cells
+     - 16 cells a threshold slower
+     - not measured
+   * - :doc:`28_hold_steps_closing_run`
+     - both
+     - 6_final, as run 27 with the hold steps, whole sign-off, uninterrupted
+     - +10.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,482 um2 top cells
+     - 35,932 and 4,860 (synthesis)
+     - top 8.1%, partition 15.7%

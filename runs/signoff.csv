@@ -8,10 +8,10 @@ ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
 ifu,excepted_endpoints,150
 ifu,exceptions,11
-ifu,hold_slack_ns,0.003053
+ifu,hold_slack_ns,0.007087
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,58.8584
+ifu,power_mw,58.8583
 ifu,setup_slack_ns,0.010892
 ifu,synth_cells,35932
 ifu,timed_endpoints,37493

@@ -10,8 +10,10 @@ files (gshare table and a two-way BTB).
 
 ![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 27 with its power grid and wiring
-hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
+The picture is the routed top of run 28 with its power grid and wiring
+hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`);
+it is the same drawing as run 27's, since the two differ only in the
+threshold voltage of 16 cells.
 The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
 with its gshare and BTB register files, and the loop buffer's tag and data
 register files stand along the north edge. Each cell is coloured by the
@@ -20,15 +22,15 @@ approximate. The prefetch queue lies below the loop buffer, the boundary
 tree in the middle, and the aligner and slot router toward the issue ports
 on the south edge, with fetch control west of them below the partition.
 
-**Status: release 1.3, signed off, with two recovery targets open.** Both
-levels give SIGNOFF PASS in `make signoff` from a fresh clone (run 27): the
-partition `ifu_predictor` with 27 checks passed and the top `ifu` with 29.
-`signoff run --release` gives SIGNOFF PASS at both levels on the same build,
-and every one of the project's own checks passes on run 27's final netlists
-and layout. Two targets of the power and area recovery are missed and stand
-as the project's own rows in `signoff/pending`: standard-cell power is 9.9%
-under release 1.2 instead of 10%, and the top's hold at FF is +3.1 ps where
-5 ps was to be kept.
+**Status: release 1.3, signed off, with one recovery target open.** Both
+levels give SIGNOFF PASS in one uninterrupted `make signoff` from a fresh
+clone (run 28): the partition `ifu_predictor` with 27 checks passed and the
+top `ifu` with 29. `signoff run --release` gives SIGNOFF PASS at both levels
+on the same build, and every one of the project's own checks passes on run
+28's final netlists and layout. One target of the power and area recovery
+is missed and stands as the project's own row in `signoff/pending`:
+standard-cell power is 9.9% under release 1.2 instead of 10%. The top's
+hold at FF is +7.1 ps, over the 5 ps to keep.
 
 Sign-off counts each register file at the power that its Liberty view gives
 for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (`make
@@ -45,11 +47,9 @@ The testbench equals its locked copy of release 1.2.
 
 ## Release 1.3
 
-Release 1.3 is the design of commit cc7bc50. `make signoff` ran in a
-fresh clone with an empty build folder (run 27) and stopped once, after the
-top's detailed routing, on a fault in the slew ECO; the fix (commit cc7bc50)
-touches only that stage's script, and the same clone, pulled to it, went on
-from the global-route database. The verdicts:
+Release 1.3 is the design of commit 8fcc59d. `make signoff` ran in a
+fresh clone of it with an empty build folder (run 28), from 04:54 to 07:42
+without a stop. The verdicts:
 
     SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -57,7 +57,7 @@ from the global-route database. The verdicts:
 and `signoff run signoff/<level>.toml --release` on the same build gives the
 same two lines. (`lock` reads not applicable in a clone that has no locked
 copy beside it; the lock check of this checkout passes.) Every one of the
-project's own checks passed on run 27's final netlists and layout: IR feed
+project's own checks passed on run 28's final netlists and layout: IR feed
 points, four-state, isolation, scan shift, SLVT share, bump map,
 utilization, UPF, flat timing, idle power, register-file load and port slew.
 
@@ -71,6 +71,10 @@ What 1.3 changes against 1.2:
   clock buffers;
 * the final stage of both levels takes SLVT cells with more than 15 ps of
   setup slack back to RVT or LVT (leakage recovery, flow/scripts/eco_vt.tcl);
+* the top's final stage ends with hold steps: the cells of the worst min
+  path to each endpoint under 7 ps at FF go one threshold slower where
+  their setup slack at SS stays above 15 ps (16 cells in run 28, hold +3.1
+  to +7.1 ps, setup unchanged);
 * the slew ECO finds a driver whose name holds a bus bit;
 * `make report-breakdown` (scripts/breakdown.py) splits both levels'
   standard-cell power by class and the hold-repair cells by the path they
@@ -80,10 +84,12 @@ The partition's tree and hold repair are as in 1.2: its trials with smaller
 leaves or delay cells missed setup on the clock gate's enable and hold on
 the register files' read addresses at the tree stage (runs/27).
 
-Before and after, from runs 26 and 27 (sign-off's figures, and the
-project's breakdown, idle power and SLVT checks):
+Before and after, from runs 26 and 28 (sign-off's figures, and the
+project's breakdown, idle power and SLVT checks). Run 27, the first build
+of 1.3 without the hold steps, differs from run 28 only in the top's hold
+(+3.1 ps), its leakage (65.9 uW) and three SLVT cells.
 
-| Figure | Run 26 (1.2) | Run 27 (1.3) |
+| Figure | Run 26 (1.2) | Run 28 (1.3) |
 | --- | --- | --- |
 | Top hold-repair cells: input port to register file, to register, to scan input | 1,714, 1,566, 17 | 467, 297, 7 |
 | Top hold-repair cells: register to register, to register file, to scan input | 1,399, 91, 375 | 285, 67, 64 |
@@ -92,21 +98,23 @@ project's breakdown, idle power and SLVT checks):
 | Standard-cell power at the workload, both levels | 18.270 mW | 16.464 mW (-9.9%) |
 | Top clock tree, register clock pins, registers, combinational, hold cells (mW) | 4.288, 2.811, 2.307, 5.878, 0.962 | 3.188, 2.812, 2.320, 5.916, 0.212 |
 | Partition standard cells | 2.024 mW | 2.017 mW |
-| Leakage at TT, top and partition | 81.5 and 20.1 uW | 65.9 and 16.5 uW |
+| Leakage at TT, top and partition | 81.5 and 20.1 uW | 65.8 and 16.5 uW |
 | SLVT share, top and partition | 9.7% and 20.7% | 8.1% and 15.7% |
 | Top standard-cell area | 5,840.9 um2 | 5,481.7 um2 |
 | Setup at SS, top and partition | +8.1 and +3.6 ps | +10.9 and +3.6 ps |
-| Hold at FF, top and partition | +9.5 and +12.9 ps | +3.1 and +12.9 ps |
+| Hold at FF, top and partition | +9.5 and +12.9 ps | +7.1 and +12.9 ps |
 | Idle share | 13.72% | 12.88% |
 | Static IR, top VDD, VSS, VDD_PRED | 1.24%, 1.59%, 0.05% | 1.21%, 1.54%, 0.05% |
 | Static IR, partition VDD_PRED, VSS | 0.38%, 0.39% | 0.38%, 0.39% |
 
-Two of the recovery targets are missed and stand in signoff/pending:
+One of the recovery targets is missed and stands in signoff/pending:
 standard-cell power is 9.9% under run 26, against 10% (16.464 mW against
-16.4 mW, after three attempts), and the top's hold at FF is +3.1 ps, against
-the 5 ps to keep (one attempt). Sign-off's own bar for hold is 0, so both
-verdicts stand. The register-file write path that sets the hold figure is
-described in runs/27.
+16.4 mW, after three attempts). What is left is mostly the flops' clock
+pins, the clock wires and the placement repair buffers; more clock gating
+would need an RTL change, which the freeze rules out without a report that
+asks for it. The hold margin was met
+at the second attempt: the tree stage's 11 ps margin left +3.1 ps (run 27),
+and the hold steps on the routed top give +7.1 ps (run 28).
 
 
 ## Targets
@@ -117,30 +125,30 @@ Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 27, bench |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 27, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 27 |
-| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 27 |
-| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 27 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +10.9 ps (after the setup ECO; -43.2 ps before it) | run 27 |
-| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +3.1 ps, under the 5 ps margin (pending) | run 27 |
-| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 27 |
-| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 284.2 ps (88.8%) at SS, `u_predictor/restore_history[8]`; 159.0 ps at FF | run 27, own script |
-| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 27 |
-| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 27, own script |
-| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 2.9 ps in run 27 |
-| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in doc/integration.rst) | run 27, own script |
-| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.1% (final, after the leakage recovery) | run 27, own script |
-| Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 27, own script |
-| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | run 27, own script |
-| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,481.7 um2 | run 27 |
-| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +11 ps at SS, hold +3 ps at FF | run 27, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 27, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 27, own script |
-| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 27, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 27, own script |
-| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 27, own script |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 27 |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 28, bench |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 28, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 28 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 28 |
+| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 28 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +10.9 ps (after the setup ECO; -43.2 ps before it) | run 28 |
+| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +7.1 ps (after the hold steps; +3.1 ps before them) | run 28 |
+| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 28 |
+| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 284.2 ps (88.8%) at SS, `u_predictor/restore_history[8]`; 159.0 ps at FF | run 28, own script |
+| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 28 |
+| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 28, own script |
+| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 2.9 ps in runs 27 and 28 |
+| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in doc/integration.rst) | run 28, own script |
+| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.1% (final, after the leakage recovery) | run 28, own script |
+| Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 28, own script |
+| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | runs 27 and 28, own script |
+| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,481.7 um2 | run 28 |
+| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +11 ps at SS, hold +7 ps at FF | run 28, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 28, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 28, own script |
+| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 28, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 28, own script |
+| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 28, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 28 |
 
 ## Using it
 
