@@ -4,7 +4,7 @@ Design review
 
 The plan was worked through case by case before any design work, and each
 row below is a fault that a concrete case showed, with its fix and the run
-that covers it. Results name the run that gave them (runs/runs.rst).
+that covers it. Results name the run that gave them (the run table, Runs).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -282,7 +282,8 @@ Release 1.2
 -----------
 
 Two findings were raised against release 1.2 (run 26). Both are answered in
-runs/27.
+run record 27 (Power and area recovery, release 1.3, section Findings on
+release 1.2).
 
 .. list-table:: Findings on release 1.2
    :header-rows: 1
@@ -308,7 +309,7 @@ runs/27.
        M5 to M7 grid and the core grid meet only at the ideal feed points.
        The shared path (V8, M9, bumps) is counted in the top's check. This
        is the project's configuration, not a fault of the command.
-     - Partition sign-off, ir; runs/27
+     - Partition sign-off, ir; run record 27
      - explained
    * - 2
      - The top's sign-off times hold out of the partition through the

@@ -82,7 +82,8 @@ What 1.3 changes against 1.2:
 
 The partition's tree and hold repair are as in 1.2: its trials with smaller
 leaves or delay cells missed setup on the clock gate's enable and hold on
-the register files' read addresses at the tree stage (runs/27).
+the register files' read addresses at the tree stage (run record 27, Power
+and area recovery, release 1.3, section Trials in the partition).
 
 Before and after, from runs 26 and 28 (sign-off's figures, and the
 project's breakdown, idle power and SLVT checks). Run 27, the first build
@@ -119,9 +120,9 @@ and the hold steps on the routed top give +7.1 ps (run 28).
 
 ## Targets
 
-Figures are from the runs named; runs/runs.rst has the table and a record of
-each. Timing figures through the register files rest on their typical-only
-Liberty views and are estimates.
+Figures are from the runs named; the run table (Runs) has them, with a
+record of each run. Timing figures through the register files rest on
+their typical-only Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -137,7 +138,7 @@ Liberty views and are estimates.
 | Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 28 |
 | Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 28, own script |
 | Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 2.9 ps in runs 27 and 28 |
-| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in doc/integration.rst) | run 28, own script |
+| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in IFU integration, Known limits) | run 28, own script |
 | SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.1% (final, after the leakage recovery) | run 28, own script |
 | Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 28, own script |
 | Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | runs 27 and 28, own script |
