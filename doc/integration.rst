@@ -595,7 +595,15 @@ Known limits
   - ``scan_in[6]`` and ``scan_in[7]``, hold, +7.1 and +5.6 ps at SS, +6.9
     and +5.4 ps at FF. Both enter the partition's chains, so the view's arc
     goes through the partition's Liberty view, which keeps one arc a pin.
-    The gap was not traced further. It does not scale with the corner.
+    It does not scale with the corner. In run 28 the top's netlist timed
+    with the partition's Liberty view reads these two pins within 1.3 ps of
+    flat timing (slow corner, the partition's ``scan_in[0]`` and
+    ``scan_in[1]``), so the gap lies in the top's own view of the two arcs,
+    not in the partition's. The view's hold table for ``scan_in[6]`` gives
+    105.2 ps at the port's 101 ps transition and the clock's 47.5 ps, and its
+    linear interpolation between the measured 80 and 160 ps rows reads high,
+    that is pessimistic, so the table's fill is not the cause either. The
+    rest of the gap was not traced.
 
   The systematic +5 ps on the early-clock checks at SS of run 26 (the
   ``clk`` pin's lumped root-net capacitance) is down to +4.5 ps with the

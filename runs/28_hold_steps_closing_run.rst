@@ -116,6 +116,14 @@ Open
   16.4 mW, after the three attempts of run 27. The hold steps do not change
   it.
 * The ``scan_in[6]`` and ``scan_in[7]`` gaps between the top's view and
-  flat timing were not traced further.
+  flat timing are traced only part of the way. Timed at the slow corner on
+  run 28's layout, the top's netlist with the partition's Liberty view
+  reads the two partition pins at 163.95 and 146.95 ps of hold slack where
+  flat timing reads 162.60 and 145.63 ps, so the partition's view is within
+  1.3 ps and the gap lies in the top's own view of the two arcs. Its hold
+  table for ``scan_in[6]`` gives 105.2 ps at the shell's 101 ps data and
+  47.5 ps clock transitions, by linear interpolation between rows that
+  bend the other way, so the fill reads pessimistic there and is not the
+  cause. Where the rest comes from was not found.
 * Hold out of the partition rests on flat timing, since the partition's
   views keep one clock-to-output arc a pin, from its slowest path.
