@@ -600,10 +600,11 @@ Known limits
     flat timing (slow corner, the partition's ``scan_in[0]`` and
     ``scan_in[1]``), so the gap lies in the top's own view of the two arcs,
     not in the partition's. The view's hold table for ``scan_in[6]`` gives
-    105.2 ps at the port's 101 ps transition and the clock's 47.5 ps, and its
-    linear interpolation between the measured 80 and 160 ps rows reads high,
-    that is pessimistic, so the table's fill is not the cause either. The
-    rest of the gap was not traced.
+    105.2 ps at the port's 101 ps transition and the clock's 47.5 ps, by
+    linear interpolation between the measured 80 and 160 ps rows; the
+    measured rows flatten with the transition, which suggests that the
+    interpolation reads high, that is pessimistic, so the table's fill is
+    unlikely to be the cause. The rest of the gap was not traced.
 
   The systematic +5 ps on the early-clock checks at SS of run 26 (the
   ``clk`` pin's lumped root-net capacitance) is down to +4.5 ps with the

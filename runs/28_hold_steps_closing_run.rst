@@ -122,8 +122,10 @@ Open
   flat timing reads 162.60 and 145.63 ps, so the partition's view is within
   1.3 ps and the gap lies in the top's own view of the two arcs. Its hold
   table for ``scan_in[6]`` gives 105.2 ps at the shell's 101 ps data and
-  47.5 ps clock transitions, by linear interpolation between rows that
-  bend the other way, so the fill reads pessimistic there and is not the
-  cause. Where the rest comes from was not found.
+  47.5 ps clock transitions, by linear interpolation between the measured
+  80 and 160 ps rows. The measured rows flatten with the transition, which
+  suggests that the fill reads pessimistic there, so it is unlikely to be
+  the cause; this was reasoned from the table, not measured. Where the
+  rest comes from was not found.
 * Hold out of the partition rests on flat timing, since the partition's
   views keep one clock-to-output arc a pin, from its slowest path.
