@@ -129,3 +129,7 @@ Open
   rest comes from was not found.
 * Hold out of the partition rests on flat timing, since the partition's
   views keep one clock-to-output arc a pin, from its slowest path.
+* The hold steps' slew guard in flow/scripts/eco_vt.tcl repeats the leakage
+  recovery's slew guard line for line (the project's duplicate finder lists
+  the pair). It stays as built in the signed-off design commit; folding the
+  two into one procedure would change the flow after the closing run.
