@@ -24,13 +24,17 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # clk and ring_clk crossings
-# The clocks are asynchronous and every crossing ends on a two-flop
-# synchronizer, so hold is not checked. The bound of one clk cycle keeps the
-# bits of CTRL and of the BIST status together within one capture edge.
+# The clocks are asynchronous, so hold is not checked. CTRL and BIST_CTRL bits
+# end on two-flop synchronizers, and each bit is a level of its own, so no
+# bound keeps them together. The bound of one clk cycle keeps each path well
+# inside a cycle of the sampling clock.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
 # Hold across the crossing is meaningless, as above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# BIST status into ring_clk, bounded as above.
+# The BIST status word is held on the clk side while the ring side takes it,
+# two ring_clk edges after its acknowledge toggles, and the acknowledge ends
+# on a two-flop synchronizer. The bound keeps the word settled long before
+# that edge.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
 # Hold across the crossing is meaningless, as above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

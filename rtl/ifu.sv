@@ -404,7 +404,8 @@ module ifu
     .lb_read_data           (lb_read_data),
     .lb_read_error          (lb_read_error),
     .bist_start             (fetch_bist_start),
-    .bist_busy              (fetch_bist_busy)
+    .bist_busy              (fetch_bist_busy),
+    .pred_reset             (pred_reset_q)
   );
 
   // These three outputs drop as soon as rst_n falls.

@@ -100,9 +100,10 @@ module ifu_fetch
   input  logic [255:0] lb_read_data,
   input  logic         lb_read_error,
 
-  // either BIST engine
+  // either BIST engine, and the predictor's reset
   input  logic         bist_start,
-  input  logic         bist_busy
+  input  logic         bist_busy,
+  input  logic         pred_reset
 );
 
   // one accepted fetch
@@ -133,7 +134,12 @@ module ifu_fetch
 
   // redirect and loop port registers
   // The data registers load only with a redirect, so a redirect that waits
-  // behind an offered request keeps its address.
+  // behind an offered request keeps its address. A later redirect replaces
+  // the address and restore state of one still pending, loop count included,
+  // but not its loop setup: setup_valid_q stays set until the redirect is
+  // taken or a BIST drops it, and the loop start and end load only with a
+  // setup. The count register takes ex_loop_count with a setup and
+  // ex_redirect_loop_count without one.
   logic        redirect_valid_q;
   logic [30:0] redirect_pc_q;
   logic [12:0] redirect_history_q;
@@ -142,7 +148,8 @@ module ifu_fetch
   logic        setup_valid_q;
   logic [30:0] setup_start_q;
   logic [30:0] setup_end_q;
-  logic [15:0] setup_count_q;
+  logic        take_redirect;
+  logic        bist_active_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,9 +157,7 @@ module ifu_fetch
       setup_valid_q <= 1'b0;
     end else begin
       redirect_valid_q <= ex_redirect_valid;
-      if (ex_redirect_valid) begin
-        setup_valid_q <= ex_loop_valid;
-      end
+      setup_valid_q <= (ex_redirect_valid & ex_loop_valid) | (setup_valid_q & ~take_redirect & ~bist_active_q);
     end
   end
 
@@ -161,10 +166,11 @@ module ifu_fetch
       redirect_pc_q <= ex_redirect_pc;
       redirect_history_q <= ex_redirect_history;
       redirect_ras_ptr_q <= ex_redirect_ras_ptr;
-      redirect_loop_count_q <= ex_redirect_loop_count;
+      redirect_loop_count_q <= ex_loop_valid ? ex_loop_count : ex_redirect_loop_count;
+    end
+    if (ex_redirect_valid & ex_loop_valid) begin
       setup_start_q <= ex_loop_start;
       setup_end_q <= ex_loop_end;
-      setup_count_q <= ex_loop_count;
     end
   end
 
@@ -197,7 +203,6 @@ module ifu_fetch
   // flush_q equals redirect_valid_q | bist_active_q, kept as a flop of its
   // own because it feeds the stage clock-gate enables.
   logic bist_next;
-  logic bist_active_q;
   logic flush_q;
 
   assign bist_next = bist_start | bist_busy;
@@ -346,7 +351,8 @@ module ifu_fetch
   // predictor handshake
   // A PC that holds without a request (at the request cap) looks up again
   // only when its last lookup may be out of date: after a fetch or a redirect,
-  // which move the history, an update, which writes the tables, or a BIST.
+  // which move the history, an update, which writes the tables, a BIST, or
+  // the predictor's reset, which clears its lookup registers.
   // Its block, the history and the macros' read data are otherwise those of
   // the last lookup, so the outputs are the same and the predictor's clock
   // stays gated while the front end is stalled. Every term of lookup_en is a
@@ -360,7 +366,8 @@ module ifu_fetch
     if (reset) begin
       lookup_stale_q <= 1'b1;
     end else begin
-      lookup_stale_q <= (lookup_stale_q & ~lookup_en) | go | sel_redirect | update_valid | bist_active_q;
+      lookup_stale_q <= (lookup_stale_q & ~lookup_en) | go | sel_redirect | update_valid | bist_active_q
+                      | pred_reset;
     end
   end
   assign fetch_accept = go;
@@ -479,7 +486,6 @@ module ifu_fetch
   assign ic_req_addr = pc_block_q;
 
   // loop registers
-  logic take_redirect;
   logic setup_span_ok;
 
   assign take_redirect = sel_redirect & advance;
@@ -499,10 +505,8 @@ module ifu_fetch
         loop_span_ok_q <= setup_span_ok;
         loop_start_q <= setup_start_q;
         loop_end_q <= setup_end_q;
-        loop_count_q <= setup_count_q;
-      end else begin
-        loop_count_q <= redirect_loop_count_q;
       end
+      loop_count_q <= redirect_loop_count_q;
     end else if (go & sel_loop) begin
       loop_count_q <= loop_count_q - 16'd1;
     end

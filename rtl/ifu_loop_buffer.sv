@@ -103,6 +103,8 @@ module ifu_loop_buffer (
   end
 
   // requested and written flags
+  // An error response gives its block's requested flag back, so the next
+  // fetch of that block goes to the cache; a request at the same edge sets it.
   logic [63:0] written;
 
   always_ff @(posedge clk) begin
@@ -110,6 +112,9 @@ module ifu_loop_buffer (
       requested <= '0;
       written <= '0;
     end else begin
+      if (fill_valid && fill_error) begin
+        requested[fill_block[5:0]] <= 1'b0;
+      end
       if (request_valid) begin
         requested[request_line] <= 1'b1;
       end

@@ -1,8 +1,11 @@
 // Ring node. Each access is decoded at the ring_clk edge that takes it and
 // answered from a response register one cycle later. CTRL and BIST_CTRL cross
 // into clk through two-flop synchronizers, where a rising start bit makes a
-// one-cycle start pulse, and the BIST status comes back the same way from a
-// clk-side register.
+// one-cycle start pulse. The BIST status comes back as a whole word under a
+// request and acknowledge handshake: the clk side copies the engines' status
+// into a held register when a request arrives, and the ring side takes that
+// register only once the acknowledge has crossed back, so every word read is
+// one that the engines showed at one clk edge.
 module ifu_ring (
   input  logic        ring_clk,
   input  logic        ring_reset,
@@ -59,9 +62,11 @@ module ifu_ring (
   logic [3:0]  ctrl_next;
   logic [1:0]  bist_ctrl_next;
   logic [14:0] bist_status;
+  logic [1:0]  start_rise;
 
   assign ctrl_next = write_ctrl ? access_data : ctrl_q;
   assign bist_ctrl_next = write_bist_ctrl ? access_data[1:0] : bist_ctrl_q;
+  assign start_rise = bist_ctrl_next & ~bist_ctrl_q;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -141,26 +146,101 @@ module ifu_ring (
   assign top_bist_start = start_q[0];
   assign pred_bist_start = start_q[1];
 
-  // status into ring_clk
-  // The status is registered on the clk side first, so the crossing never
-  // samples the output of the isolation clamps directly.
-  logic [14:0] status_q;
+  // status word, clk side
+  // start_seen_q follows the synchronized start bits one edge behind
+  // start_previous_q, so it is set in the same cycles as the engine that the
+  // rising bit started. The held word changes only when a request arrives,
+  // at the same edge as the acknowledge, and is registered first, so the
+  // crossing never samples the isolation clamps directly. Its start_seen bits
+  // reset to ones, as start_previous_q does, because no run follows a start
+  // bit that a reset cut.
+  logic [1:0]  start_seen_q;
+  logic [16:0] status_q;
+  logic        status_request_q;
+  logic        status_request;
+  logic        status_ack_q;
 
+  ifu_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk),
+    .d   (status_request_q),
+    .q   (status_request)
+  );
+
+  // Under rst_n the held word is the reset status and the acknowledge keeps
+  // answering, so a run that the reset cut stops reading busy.
   always_ff @(posedge clk) begin
     if (reset) begin
-      status_q <= '0;
+      start_seen_q <= 2'b11;
+      status_q <= {2'b11, 15'd0};
+      status_ack_q <= status_request;
     end else begin
-      status_q <= {pred_bist_fail_map, top_bist_fail_map, pred_bist_fail, pred_bist_done, pred_bist_busy,
-                   top_bist_fail, top_bist_done, top_bist_busy};
+      start_seen_q <= start_previous_q;
+      if (status_request != status_ack_q) begin
+        status_q <= {start_seen_q, pred_bist_fail_map, top_bist_fail_map, pred_bist_fail, pred_bist_done,
+                     pred_bist_busy, top_bist_fail, top_bist_done, top_bist_busy};
+        status_ack_q <= status_request;
+      end
     end
   end
 
+  // status word, ring side
+  // A taken word also sends the next request, so the word is refreshed
+  // continuously. A start bit written from 0 to 1 hides that engine's done,
+  // fail and failing-macro bits until a word shows the started run: one
+  // requested after the write (start_armed_q) whose start_seen bit is set.
+  // A poll therefore never takes an earlier run's result for this one.
+  logic        status_ack;
+  logic        status_take;
+  logic [14:0] status_word_q;
+  logic [1:0]  start_wait_q;
+  logic [1:0]  start_armed_q;
+
   ifu_sync #(
-    .WIDTH (15)
-  ) u_status_sync (
+    .WIDTH (1)
+  ) u_ack_sync (
     .clk (ring_clk),
-    .d   (status_q),
-    .q   (bist_status)
+    .d   (status_ack_q),
+    .q   (status_ack)
   );
+
+  assign status_take = (status_ack == status_request_q);
+
+  always_ff @(posedge ring_clk) begin
+    if (status_take) begin
+      status_word_q <= status_q[14:0];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      status_request_q <= 1'b0;
+      start_wait_q <= '0;
+      start_armed_q <= '0;
+    end else begin
+      if (status_take) begin
+        status_request_q <= ~status_request_q;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (start_rise[e]) begin
+          start_wait_q[e] <= 1'b1;
+          start_armed_q[e] <= 1'b0;
+        end else if (status_take && start_wait_q[e]) begin
+          start_armed_q[e] <= 1'b1;
+          if (start_armed_q[e] && status_q[15+e]) begin
+            start_wait_q[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign bist_status[14:11] = status_word_q[14:11] & {4{~start_wait_q[1]}};
+  assign bist_status[10:6] = status_word_q[10:6] & {5{~start_wait_q[0]}};
+  assign bist_status[5:4] = status_word_q[5:4] & {2{~start_wait_q[1]}};
+  assign bist_status[3] = status_word_q[3];
+  assign bist_status[2:1] = status_word_q[2:1] & {2{~start_wait_q[0]}};
+  assign bist_status[0] = status_word_q[0];
 
 endmodule

@@ -66,8 +66,13 @@ reason = "write data above bit 3 has no register field to land in: CTRL uses bit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_q"]
-reason = "CTRL and BIST_CTRL bits reach clk, and BIST status reaches ring_clk, through two-stage synchronizers; each is a level that holds for many cycles of the receiving clock"
+from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_request_q", "u_ring.status_ack_q"]
+reason = "CTRL and BIST_CTRL bits reach clk through two-stage synchronizers, each bit a level of its own that holds for many clk cycles; the BIST status request and acknowledge are one-bit toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_q"]
+reason = "the held BIST status word changes only at the clk edge that toggles the acknowledge, and the ring side takes it only after the acknowledge has crossed its two-stage synchronizer, so every bit is settled when it is sampled"
 
 # resets from random register contents; random initialisation is a run-time option
 [[extra_bench]]
