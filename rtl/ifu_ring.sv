@@ -191,11 +191,15 @@ module ifu_ring (
   // fail and failing-macro bits until a word shows the started run: one
   // requested after the write (start_armed_q) whose start_seen bit is set.
   // A poll therefore never takes an earlier run's result for this one.
+  // ring_rst_n holds the requests, and a start may already be on its way to
+  // clk, so after the reset both engines' results stay hidden until a word
+  // requested after it has crossed.
   logic        status_ack;
   logic        status_take;
   logic [14:0] status_word_q;
   logic [1:0]  start_wait_q;
   logic [1:0]  start_armed_q;
+  logic [1:0]  start_pending_q;
 
   ifu_sync #(
     .WIDTH (1)
@@ -216,8 +220,9 @@ module ifu_ring (
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_request_q <= 1'b0;
-      start_wait_q <= '0;
+      start_wait_q <= 2'b11;
       start_armed_q <= '0;
+      start_pending_q <= '0;
     end else begin
       if (status_take) begin
         status_request_q <= ~status_request_q;
@@ -226,10 +231,12 @@ module ifu_ring (
         if (start_rise[e]) begin
           start_wait_q[e] <= 1'b1;
           start_armed_q[e] <= 1'b0;
+          start_pending_q[e] <= 1'b1;
         end else if (status_take && start_wait_q[e]) begin
           start_armed_q[e] <= 1'b1;
-          if (start_armed_q[e] && status_q[15+e]) begin
+          if (start_armed_q[e] && (status_q[15+e] || !start_pending_q[e])) begin
             start_wait_q[e] <= 1'b0;
+            start_pending_q[e] <= 1'b0;
           end
         end
       end
