@@ -241,8 +241,9 @@ Both resets may be asserted asynchronously and are released through
 two-stage synchronizers inside the block. Each port takes its first
 transfer at the third rising edge of its clock after its reset rises. After
 ``rst_n`` the IFU stays idle until execute sends its first redirect.
-``ring_rst_n`` sets both clamp enables again, so the predictor's outputs are
-clamped from the third ``clk`` edge after it.
+``ring_rst_n`` sets both clamp enables again, and the clamps are on within
+three ``clk`` edges of the first ``ring_clk`` edge at which ``ring_rst_n`` is
+low.
 
 Modes
 =====
@@ -304,13 +305,22 @@ Execute must:
   ``iss_pred``, so that the IFU writes the counter without reading it,
 * send a loop setup (``ex_loop_valid``) only together with
   ``ex_redirect_valid``, redirecting to the first bundle after the setup,
-* after a BAD_CUT bundle, remove the entry that made the cut with an update
-  to ``cut_block`` (``ex_update_btb_en`` 1, ``ex_update_btb_valid`` 0, the
-  way from ``iss_pred``) at least one cycle ahead of the redirect to the
-  bundle's ``iss_pc``.
+* after a BAD_CUT bundle with ``loop_back`` clear, remove the entry that
+  made the cut with an update to ``cut_block`` (``ex_update_btb_en`` 1,
+  ``ex_update_btb_valid`` 0, the way from ``iss_pred``) at least one cycle
+  ahead of the redirect to the bundle's ``iss_pc``,
+* after a BAD_CUT bundle with ``loop_back`` set, send no update. A loop-back
+  cut means that the loop end is not a bundle end. There is no entry to
+  remove, and execute redirects to the bundle's ``iss_pc`` with
+  ``ex_redirect_loop_count`` 0, which ends the loop, so the next fetch of that
+  block goes on sequentially.
 
 The ``cut_block`` field matters when the bundle crosses a block boundary,
 because the entry then belongs to a later block than ``iss_pc``.
+
+In a loop, the error response behind a FETCH_ERROR bundle also clears its
+block's requested flag in the loop buffer, so execute's retry fetches the
+block from the cache again (IFU interface, section Loops).
 
 Ring access
 ===========
@@ -375,16 +385,25 @@ run.
 
 1. Write BIST_CTRL 0x01 for the top, 0x02 for the predictor or 0x03 for
    both. The predictor's status is visible only with PRED_STATUS_ISO clear.
-2. Poll BIST_STATUS until TOP_DONE (bit 1) or PRED_DONE (bit 4) is set. A
-   run takes less than 1,500 ``clk`` cycles at the top and less than 2,800
-   in the predictor, about 3.3 us at 850 MHz.
-3. Read TOP_FAIL (bit 2) and PRED_FAIL (bit 5). Bits 10:6 name the failing
-   top macros (loop-buffer data 0 to 3, tags 4), and bits 14:11 the
-   failing predictor macros (gshare 0 and 1, BTB ways 0 and 1).
+2. Poll BIST_STATUS until the done bit of each started engine is set,
+   TOP_DONE (bit 1) or PRED_DONE (bit 4). A run takes less than 1,500
+   ``clk`` cycles at the top and less than 2,800 in the predictor, about
+   3.3 us at 850 MHz.
+3. Read TOP_FAIL (bit 2) and PRED_FAIL (bit 5) from the word that shows
+   done. Bits 10:6 name the failing top macros (loop-buffer data 0 to 3,
+   tags 4), and bits 14:11 the failing predictor macros (gshare 0 and 1,
+   BTB ways 0 and 1).
 4. Write BIST_CTRL 0x00.
 
+The poll may begin right after the start write's answer. The engine's done
+and fail bits read 0 until the started run's status has come back, and its
+busy bit can still read 0 for the first few ``ring_clk`` cycles (IFU
+interface, section Ring node), so the poll waits for done and not for busy
+to fall.
+
 While an engine runs, fetch is stopped. The queue and pipeline are flushed,
-``iss_valid`` is low, and redirects, updates and loop setups are ignored.
+``iss_valid`` is low, and redirects, updates and loop setups are ignored. A
+redirect still pending when the run starts is dropped with its loop setup.
 Every word is zero at the end, and the front end is idle until the next
 redirect.
 

@@ -44,19 +44,23 @@ and every clock gate is held open while its domain's reset is asserted.
    * - ``rst_n``
      - 8 rising edges of ``clk`` while low, whatever ``iss_stall`` does
      - ``ic_req_valid``, ``ic_rsp_ready`` and ``iss_valid`` go low as soon as
-       ``rst_n`` falls. The whole ``clk`` domain is cleared: fetch is idle,
-       the queue and the pipeline are empty, the loop registers and written
-       flags are cleared, the global history and return-stack pointer are
-       zero, the return stack's entries are zero and a running BIST is
-       abandoned (its status reads not done). The
-       ring registers keep their values, and the synchronizers, which have no
-       reset, keep following them. The SRAM contents are kept.
+       ``rst_n`` falls. The whole ``clk`` domain is cleared: fetch is idle, the
+       queue and the pipeline are empty, the loop registers and the loop
+       buffer's flags are cleared, the global history and return-stack pointer
+       are zero, the return stack's entries are zero and a running BIST is
+       abandoned (its status reads not done). CTRL and BIST_CTRL keep their
+       values, and the synchronizers, which have no reset, keep following them.
+       The SRAM contents are kept.
    * - ``ring_rst_n``
      - 4 rising edges of ``ring_clk`` while low
      - The ring node drives ``ring_out_valid`` low and ignores ``ring_in_valid``.
-       Every ring register returns to its reset value, so PRED_ISO and
-       PRED_STATUS_ISO are set, and the clamps are on from the third ``clk``
-       edge after. Fetch carries on.
+       CTRL and BIST_CTRL return to their reset values, so PRED_ISO and
+       PRED_STATUS_ISO are set, and the clamps are on within three ``clk``
+       edges of the first ``ring_clk`` edge at which ``ring_rst_n`` is low.
+       BIST_STATUS follows the engines, which only ``rst_n`` resets, and its
+       done and fail bits read 0 until a word requested after the reset has
+       crossed (Ring node).
+       Fetch carries on.
 
 The first edge at which a port accepts a transfer after its reset is the third
 rising edge of its clock after the reset input rises. Earlier transfers are
@@ -232,7 +236,7 @@ the fetched path.
      - Return-stack pointer before the block's push or pop.
    * - 64:38
      - cut_block
-     - Block address of the BTB entry or loop end that cut this bundle, zero when the bundle was not cut.
+     - Block address of the BTB entry or loop end at which this bundle was cut, good cut or bad, zero when it was not cut.
 
 All fields except ``cut_block`` describe the block that holds the bundle's last
 parcel. ``iss_loop_count`` does too.
@@ -245,7 +249,7 @@ parcel. ``iss_loop_count`` does too.
      - Cause
    * - 0
      - FETCH_ERROR
-     - A parcel of the bundle came from an error response, or a loop-buffer line whose tag did not match.
+     - A parcel of the bundle came from an error response, or from a loop-buffer line that was not written or whose tag did not match.
    * - 1
      - ILLEGAL_LENGTH
      - An op has length code 3.
@@ -406,9 +410,9 @@ below. Later parcels of an op are not interpreted by the IFU.
 A bundle is the run of ops from its first op up to and including the first op
 whose end bit is set. A legal bundle has at most eight ops and 16 parcels, all
 ops legal and each slot named at most once. Bundles may cross block boundaries.
-For example, a bundle at ``pc = 0x101c`` (block ``0x100``, parcel 14) with ops
-of 2, 1 and 3 parcels occupies parcels 14 and 15 of block ``0x100`` and
-parcels 0 to 3 of block ``0x101``, and the next bundle starts at ``0x1028``.
+For example, a bundle at ``pc = 0x101c`` (block ``0x80``, parcel 14) with ops
+of 2, 1 and 3 parcels occupies parcels 14 and 15 of block ``0x80`` and
+parcels 0 to 3 of block ``0x81``, and the next bundle starts at ``0x1028``.
 
 Predecode, the boundary tree and the aligner work from the bundle's first
 parcel. The ops of a bundle go to the slots that their slot fields name, in
@@ -481,6 +485,13 @@ stays pending until that request is accepted, and the request's response is
 dropped too. A request accepted at the flush edge, or waiting then, belongs to
 the old path and changes neither the history nor the return stack.
 
+A redirect sampled while another is pending replaces its address and restore
+state; a loop setup that the earlier one carried still takes effect. The loop
+start and end are then those of the latest setup, and the loop count is the
+latest redirect's, its ``ex_loop_count`` if it is a setup and its
+``ex_redirect_loop_count`` otherwise. A BIST that drops a pending redirect
+drops its setup too.
+
 Prediction
 ----------
 
@@ -506,50 +517,68 @@ redirect restores the history and the stack pointer from ``ex_redirect_*``.
 Updates write the tables at the edge after the port register samples them. A
 lookup of the same row at that edge reads the old word, and the order of an
 update and a lookup is otherwise free. Because the first lookup after a
-redirect is read at the flush edge, an update sent in the same cycle as the
+redirect is read at the flush edge (for a pending redirect, at the edge that
+accepts the waiting request), an update sent in the same cycle as the
 redirect is not yet seen by it. Execute must send an update at least one cycle
-ahead of a redirect that relies on it, such as the removal after a bad cut. Counters and entries are written through
-the SRAMs' bit masks, so an update needs no read.
+ahead of a redirect that relies on it, such as the removal after a bad cut.
+Counters and entries are written through the SRAMs' bit masks, so an update
+needs no read.
 
 A block whose request waits at the in-flight limit is looked up again only
-after something that can change its result: an accepted request or a
-redirect (which move the history), an update, or a BIST. Otherwise the tables
-are not read and the predictor's clock gate stays closed, which keeps the
-idle power of a stalled front end low. The prediction is the same as if the
-block were looked up every cycle.
+after something that can change its result: an accepted request or a redirect
+(which move the history), an update, a BIST, or the predictor's reset
+(PRED_RESET or ``rst_n``). Otherwise the tables are not read and the
+predictor's clock gate stays closed, which keeps the idle power of a stalled
+front end low. The prediction is the same as if the block were looked up every
+cycle.
 
 With PRED_ISO set the clamps give no hit, so fetch predicts not-taken, and the
 loop buffer still works.
 
 A predicted cut is a forced bundle end. The queue entry of the branch's block
 ends at the end parcel, and the target's entry starts at the target parcel. If
-no op ends at the cut with its end bit set, the bundle up to the cut issues with
-BAD_CUT, and execute removes the entry (way ``btb_way``) with an update to
-``cut_block`` and redirects to the bundle's own address. When the cut was a
-loop-back (``loop_back`` set), there is no entry to remove and execute only
-redirects. The next fetch of that block then goes
-on sequentially.
+no op ends at the cut with its end bit set, the bundle up to the cut issues
+with BAD_CUT, and execute removes the entry (way ``btb_way``) with an update to
+``cut_block`` and redirects to the bundle's own address. A bad loop-back cut
+(``loop_back`` set) means that the loop end is not a bundle end. There is no
+entry to remove, and execute redirects to the bundle's ``iss_pc`` with
+``ex_redirect_loop_count`` 0, which ends the loop, so the next fetch of that
+block goes on sequentially.
 
 Loops
 -----
 
-A loop setup (``ex_loop_valid`` with a redirect) loads the loop start, end and
-count and clears the loop buffer's written flags. Each loop-back decrements the
-count. A loop-back cuts the end block at the loop end's parcel, as a predicted
-cut does.
+A loop setup (``ex_loop_valid`` with a redirect) loads the loop start and end,
+and the count from ``ex_loop_count`` (a setup's ``ex_redirect_loop_count`` is
+not used), and clears the loop buffer's flags. A setup whose redirect is
+replaced while pending takes its count from the later redirect, as given in
+Fetch and prediction. Each loop-back decrements the count. A loop-back cuts
+the end block at the loop end's parcel, as a predicted cut does. No loop-back
+is made before the first loop setup after ``rst_n``.
 
-The loop buffer holds 64 lines, one a block, at line ``block[10:5]``. It is used
-when LB_ENABLE is set and the loop spans at most 64 blocks. During a loop, a
-block between the loop start and end is a buffer fetch when it was already
-requested from the cache since the loop setup, and a cache fetch otherwise. A
-cache response to a loop block writes its line, unless it is an error. Cache and
-buffer fetches are kept in one ordered list, so blocks enter the queue in fetch
-order whatever their source. A buffer fetch reads its line only when it heads
-the list and a queue entry is free, and an unwritten line (after an error
-response) gives a FETCH_ERROR entry. A buffer fetch does not use the cache. A
-redirect to a block outside the loop's blocks clears the written flags. A
-response dropped by a flush still writes its line when its block is a loop
-block, because its data is the block's own.
+The loop buffer holds 64 lines, one a block, at line ``block[10:5]``, and a
+requested flag and a written flag for each line. It is used when LB_ENABLE is
+set and the loop spans at most 64 blocks. Whether the flags survive a change
+of LB_ENABLE is free.
+
+During a loop, a block between the loop start and end is a buffer fetch when
+its requested flag is set, and a cache fetch otherwise. The flag is set by the
+edge that accepts a cache request for the block, and a fetch chosen at that
+edge already sees it. A request that waits at a setup's flush edge does not
+count as requested since that setup. A cache response to a loop block writes
+its line and sets its written flag, unless it is an error. Cache and buffer
+fetches are kept in one ordered list, so blocks enter the queue in fetch order
+whatever their source. A buffer fetch reads its line only when it heads the
+list and a queue entry is free, and a line that was not written gives a
+FETCH_ERROR entry. A buffer fetch does not use the cache.
+
+An error response gives back its block's requested flag at the edge that
+accepts it, so the next fetch of that block goes to the cache. Buffer fetches
+of it chosen up to that edge, already in the ordered list or waiting to enter
+it, still read the line and give FETCH_ERROR when it was not written. A
+response dropped by a flush still writes its line when its block lay in the
+loop when it was requested, because its data is the block's own. A redirect
+to a block outside the loop's blocks clears the flags.
 
 Flow control
 ------------
@@ -559,7 +588,9 @@ the next edge and the next entry of the ordered list is a cache fetch. The
 cache may answer a request at the edge after it was accepted at the earliest,
 and answers in order. At full rate its latency is at most four edges, and the
 IFU keeps at most six requests in flight, so one packet a cycle is sustained.
-Requests are limited by this cap, and not by free queue entries.
+Requests are limited by this cap, and not by free queue entries. The cap
+counts every entry of the ordered list, buffer fetches included, and a dropped
+entry keeps its place until it retires.
 
 The queue holds ``QUEUE_DEPTH`` entries (six). A response is predecoded and
 written into the queue at the edge that accepts it. A response reaches the
@@ -571,10 +602,11 @@ Ring node
 
 The ring node takes one access per ``ring_clk`` cycle and answers each with
 ``ring_out_valid`` for one cycle, in the cycle that follows the edge which
-sampled the access. Registers are 32 bits wide.
-A write to a read-only register or to an unused address changes nothing and
-returns the register's value (zero for an unused address). ``ring_out_data``
-is zero after ``ring_rst_n`` until the first response.
+sampled the access. Registers are 32 bits wide. Bits outside the listed
+fields read zero and ignore writes. A write to a read-only register or to an
+unused address changes nothing and returns the register's value (zero for an
+unused address). ``ring_out_data`` is zero after ``ring_rst_n`` until the
+first response.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -602,18 +634,37 @@ is zero after ``ring_rst_n`` until the first response.
    * - 0x0C
      - BIST_STATUS
      - RO
-     - 0x00000000
+     - 0x00000000 after ``rst_n``
      - Bit 0 TOP_BUSY, bit 1 TOP_DONE, bit 2 TOP_FAIL, bit 3 PRED_BUSY, bit 4 PRED_DONE, bit 5 PRED_FAIL, bits 10:6 failing top macros (loop data 0 to 3, tags 4), bits 14:11 failing predictor macros (gshare 0 and 1, BTB way 0 and 1).
 
-CTRL bits and BIST start bits reach the ``clk`` domain through two-stage
-synchronizers, and BIST status comes back the same way, so a change is seen
-within three edges of the other clock. Done and fail bits are stable while
-busy is low. PRED_STATUS_ISO clamps bits 5:3 and 14:11 to zero. PRED_RESET
-holds the predictor in reset while set: it gives no hit, and its history,
-return-stack pointer and return-stack entries read zero. Updates sent while it
-is set are still written to the tables. While PRED_STATUS_ISO is set the
-predictor's BIST status is hidden, so a predictor BIST started then does not
-stop fetch (the predictor gives no hit while it runs).
+CTRL and BIST_CTRL reach the ``clk`` domain through two-stage synchronizers,
+so a change is seen within three ``clk`` edges.
+
+BIST status comes back as a whole word. Every BIST_STATUS read shows a word
+that the engines showed at one ``clk`` edge, and outside ``ring_rst_n`` a
+change of the engines' status is read by an access sampled at the ninth
+``ring_clk`` edge after it, or earlier. From the ``ring_clk`` edge that writes
+a start bit from 0 to 1, that engine's done, fail and failing-macro bits read
+0 until a word from the started run has crossed, so a poll never sees an
+earlier run's result. Busy follows the crossed word, so it can still read 0
+for a few cycles after the write. After ``ring_rst_n``, the done, fail and
+failing-macro bits of both engines read 0 until a word requested after the
+reset has crossed, which an access sampled at the ninth ``ring_clk`` edge after
+``ring_rst_n`` rises reads at the latest. Done and fail bits are stable while busy is low, until the next start,
+``rst_n`` or PRED_RESET. PRED_STATUS_ISO clamps bits 5:3 and 14:11 to zero.
+
+PRED_RESET holds the predictor in reset while set: it gives no hit, and its
+history, return-stack pointer, return-stack entries, index and counter read
+zero. It abandons a running predictor BIST and clears PRED_DONE, PRED_FAIL and
+bits 14:11. Predictions follow a change of PRED_RESET within eight ``clk``
+edges of the ``ring_clk`` edge that writes it. Updates sent while it is set
+are still written to the tables.
+
+While PRED_STATUS_ISO is set the predictor's BIST status is hidden, so a
+predictor BIST started then does not stop fetch (the predictor gives no hit
+while it runs). Its bundles' index, counter and history fields carry no
+meaning. If PRED_STATUS_ISO is cleared while such a run goes on, fetch stops
+until the run ends, as for any run.
 
 BIST
 ----
@@ -623,12 +674,14 @@ Each engine runs March C- on its macros in parallel: up (w0), up (r0, w1), up
 which clears the BTB valid bits and the counters. A run takes less than 1,500
 cycles of ``clk`` for the top and less than 2,800 for the predictor.
 
-While either engine runs, fetch is stopped: the queue and pipeline are
-flushed, ``iss_valid`` is low, no new request is offered (a request already
-waiting for ``ic_req_ready`` stays offered until it is accepted), responses to
-requests in flight are accepted and dropped, and redirects, updates and loop setups are
-ignored. When the engine finishes, the front end is idle until the next
-redirect. Starting a BIST while fetching has this effect in mid-traffic.
+While either engine runs, fetch is stopped: the queue and pipeline are flushed,
+``iss_valid`` is low, no new request is offered (a request already waiting for
+``ic_req_ready`` stays offered until it is accepted), responses to requests in
+flight are accepted and dropped, a pending redirect is dropped, and redirects,
+updates and loop setups are ignored. A run that stops fetch clears the loop
+buffer's flags, and a request waiting at its start does not count as requested.
+When the engine finishes, the front end is idle until the next redirect.
+Starting a BIST while fetching has this effect in mid-traffic.
 
 Predictor power
 ===============
