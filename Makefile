@@ -122,7 +122,7 @@ handoff:
 
 # every level from a clean checkout to GDS, both sign-off runs and the
 # project's own checks; a failing step does not stop the rest
-OWN_CHECKS = check-ir-sources check-four-state check-isolation check-scan-shift check-slvt check-bumps \
+OWN_CHECKS = check-ir-sources check-four-state check-isolation check-status-crossing check-scan-shift check-slvt check-bumps \
   check-utilization check-upf check-flat-timing check-idle-power check-macro-power check-port-slew \
   report-breakdown
 SIGNOFF_JOBS ?= 12

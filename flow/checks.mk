@@ -26,7 +26,7 @@ CHECK_PARTITION_STITCHED ?= $(call check_newest,$(CHECK_PARTITION),$(CHECK_STITC
 # An empty name would make a script fall back to other inputs, so it stops here.
 check_need = @test -n "$(2)" || { echo "FAIL $(1): no $(3) built yet"; exit 1; }
 
-.PHONY: check-port-slew check-macro-power check-four-state check-isolation check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
+.PHONY: check-port-slew check-macro-power check-four-state check-isolation check-status-crossing check-scan-shift check-slvt check-bumps check-utilization check-idle-power check-upf ir-sources check-ir-sources
 
 check-four-state:
 	$(call check_need,four_state,$(CHECK_TOP_NETLIST),top netlist)
@@ -38,6 +38,11 @@ check-isolation:
 	$(call check_need,isolation,$(CHECK_TOP_NETLIST),top netlist)
 	$(call check_need,isolation,$(CHECK_PARTITION_NETLIST),partition netlist)
 	bash scripts/isolation_sim.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+# BIST status into ring_clk on RTL, with synchronizers that resolve a
+# changing bit at random one edge late
+check-status-crossing:
+	bash scripts/status_crossing.sh
 
 check-scan-shift:
 	$(call check_need,scan_shift,$(CHECK_TOP_STITCHED),placed top database)

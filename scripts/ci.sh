@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function checks, the partition's abstract, the top
-# through placement, early constraint checks and the floorplan checker.
+# Landing checks: sign-off's function checks, the BIST status crossing, the
+# partition's abstract, the top through placement, early constraint checks and
+# the floorplan checker.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,7 @@ partition_odb=build/ifu_predictor/results/asap7/ifu_predictor/base/3_place.odb
 
 # function
 step function signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/function
+step status_crossing make check-status-crossing
 
 # layout through placement; the top's rule builds the partition and its views
 # first, here from the partition's clock tree to keep the landing run short
