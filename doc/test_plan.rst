@@ -12,8 +12,9 @@ model and every interface check have no error, and each run has a watchdog.
 The register files are the project's own models in ``tb/models``, so the same
 bench runs on RTL and on netlists.
 
-This page covers the reset cases and the loop-buffer latency in detail. The
-other runs are listed so that the reset table can name them.
+This page covers the reset cases, the loop-buffer latency and the cases of
+the five repaired behaviours in detail. The other runs are listed so that the
+tables can name them.
 
 Runs
 ====
@@ -30,7 +31,8 @@ Runs
    * - ``+test=redirects``
      - Mispredicts, late redirects, stalls and a deep call chain
    * - ``+test=loops``
-     - Eleven loops through the loop buffer, a first-pass miss, an error response in a loop, the buffer off
+     - Eleven loops through the loop buffer, a first-pass miss, an error response in a loop, the buffer off,
+       a loop setup replaced while pending and one dropped by a BIST, an error response retried in place
    * - ``+test=ready``
      - ``ic_req_ready`` low a third of the time, redirects that meet a waiting request
    * - ``+test=updates``
@@ -38,11 +40,13 @@ Runs
    * - ``+test=resets``
      - Every reset case in the table below that needs no random start
    * - ``+test=power``
-     - PRED_RESET, the clamps and the power-down and power-up sequences
+     - PRED_RESET, the clamps and the power-down and power-up sequences, a PRED_RESET pulse while a block
+       waits at the request cap
    * - ``+test=badcut``
      - Stale BTB entries that cut bundles in the wrong place
    * - ``+test=ring``
-     - Register map, back-to-back accesses, BIST alone, together and while fetching
+     - Register map, back-to-back accesses, BIST alone, together and while fetching, each engine started
+       again over an earlier result
    * - ``+test=errors``
      - Illegal lengths, oversize bundles, two ops for one slot and cache errors, in traffic
    * - ``+test=cold +order=together +verilator+rand+reset+2``
@@ -99,7 +103,9 @@ that edge until the status has reached the ring-side register, about two
 BIST_STATUS in every free ring cycle, and the run judges the whole sequence.
 It must read idle or the previous run's done, then busy, then done, and after
 an ``rst_n`` idle again. Any other order, a result bit or a predictor bit
-counts as a false event.
+counts as a false event. After a ``ring_rst_n`` the done bit reads 0 until a
+word requested after the reset has crossed, so idle reads from the first read
+after the reset are passed over until done shows.
 
 .. list-table:: Reset cases
    :header-rows: 1
@@ -180,13 +186,13 @@ counts as a false event.
      - Pass
    * - ``ring_rst_n`` in each cycle of the BIST status crossing
      - ``resets``
-     - The same 23 offsets. The sequence ends with TOP_DONE and no result bit.
+     - The same 23 offsets. Idle reads after the reset are passed over, and
+       the sequence ends with TOP_DONE and no result bit.
      - Pass
 
 The results are from the runs listed under Runs, built with Verilator 5.046
-the way sign-off builds the bench, on the RTL at its freeze. The ``resets``
-run takes 85,461 ``clk`` cycles and 1.3 s, and each cold run about 2,700
-cycles.
+the way sign-off builds the bench, on the current RTL. The ``resets`` run
+takes 85,607 ``clk`` cycles and 1.7 s, and each cold run about 2,700 cycles.
 
 Loop-buffer latency
 ===================
@@ -226,8 +232,8 @@ drops are never matched, and reads while the model is blind are skipped.
      - Behind a later fetch
      - Most cycles
    * - ``loops``
-     - 2,443
-     - 22
+     - 2,563
+     - 25
      - 5
    * - ``ready``
      - 1,254
@@ -261,6 +267,153 @@ example::
 
 Every other run passed, the ``ready`` run because its buffer reads always
 queue behind older bundles. The copy is not part of the repository.
+
+Repaired behaviours
+===================
+
+Six cases check the rules that the IFU interface gives for a redirect that
+replaces a pending one, a BIST that drops a pending redirect, an error
+response in a loop, a BIST started over an earlier result, the BIST status
+word and PRED_RESET at the request cap. Each case sits in an existing run and
+drives the ports in given cycles, and execute and the reference model check
+the rest where they can follow. The last column gives the first error of the
+case on the RTL of release 6041163, which has the faults. The current RTL
+passes every case.
+
+.. list-table:: Cases of the repaired behaviours
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Stimulus and checks
+     - First error on 6041163
+   * - Loop setup of a pending redirect
+     - ``loops``
+     - Nothing is written from block s − 4 on, so every parcel is a
+       one-parcel bundle. A redirect goes to s − 4, two requests are accepted
+       and ``ic_req_ready`` holds the third. A redirect with a loop setup
+       (start s parcel 2, end s + 1 parcel 9, count 5) follows, and three
+       cycles later one to the loop start without a setup and with
+       ``ex_redirect_loop_count`` 3. Ready returns 12 cycles later. The model
+       checks every bundle, and fetch must loop back three times from s + 1
+       parcel 9 with counts 3, 2 and 1, with s and s + 1 requested once each.
+     - ``loop setup lost when a redirect replaced it while it waited for
+       ic_req_ready: 0 loop-backs at ffc12ad2 (expected 3)``
+   * - Pending setup dropped by a BIST
+     - ``loops``
+     - After the case above, a redirect with the setup of another loop waits
+       behind a held request when a top BIST starts, and ready is let go
+       during the run. A redirect to s parcel 2 without a setup and with
+       count 2 must then loop back twice in the first loop.
+     - ``0 loop-backs after a BIST dropped a pending redirect with a loop
+       setup``, because the first loop was never set up
+   * - Error response in a loop's first pass
+     - ``loops``
+     - A three-block loop with count 50 outside the main sequence. The first
+       request for its second block after the setup gets an error response.
+       Execute retries each FETCH_ERROR bundle in place, with the history,
+       stack pointer and count that the bundle carries and no loop setup. A
+       retry must not give FETCH_ERROR again at the same address, and the
+       block must be requested again and issue its bundles.
+     - ``FETCH_ERROR again at ffc1267e when execute retried it in place after
+       an error response in the loop's first pass: block 7fe0934 requested 0
+       times since the retry``
+   * - BIST started over an earlier result
+     - ``ring``
+     - At the end of the run the top engine, the predictor engine and both
+       are started again while their done bits show the run before, and
+       BIST_STATUS is read in every ring cycle from the start write on. No
+       read may show done within 640 (top) or 1,280 (predictor) ``clk``
+       cycles of the start, the least time in which March C- makes its ten
+       accesses to every word, and no read may show fail bits before done.
+       The redirect sent after done must be followed by a request within 40
+       cycles.
+     - ``BIST_STATUS 0012 read 17 clk cycles after the top engine was started
+       again shows the done bit of its earlier run``, then ``no request after
+       the redirect that followed the done bit``
+   * - BIST status word
+     - ``ring``
+     - In the predictor run of the case above, gshare macro 1 gives one bad
+       read of row 127. It is armed in the fourth element, so only the last
+       read of the final up (r0) element sees it, and done and fail change at
+       one ``clk`` edge. Every read is judged: done never with busy or without
+       the run's fail bits (PRED_FAIL and bit 12), and busy never falling
+       before done. The first read sampled at the ninth ``ring_clk`` edge
+       after an engine showed done, or later, must show it. The top engine
+       shows done one edge after its last line read and the predictor one
+       edge after the bad read.
+     - None, see below
+   * - PRED_RESET at the request cap
+     - ``power``
+     - PRED_ISO is clear and the bring-up BIST has cleared the tables. An
+       update writes a conditional entry (way 0, end parcel 15) for block b.
+       The cache answers 120 edges after each request, so a redirect to b − 6
+       fills the cap of six and b waits. CTRL is written 0x0C and one
+       ``ring_clk`` cycle later 0x08. The first response is moved to the
+       eighth ``clk`` edge after the ring edge that clears PRED_RESET, so b is
+       accepted at the ninth. Every bundle of b must carry btb_hit 1, way 0,
+       kind 0, index ``b[17:5]``, counter 0 and history 0.
+     - ``block 6000a30 held at the request cap through PRED_RESET: bundle at
+       c0014600 with taken 0 btb_hit 0 way 0 kind 0 index 0000 counter 0
+       history 0000``
+
+On 6041163 the status word case is cut short by the earlier run's done bit. In
+a copy of the run in which a PRED_RESET pulse clears PRED_DONE first, the case
+passes there too. The old crossing had a two-flop synchronizer for each of the
+15 status bits, and in a zero-delay simulation every bit moves at the same
+``ring_clk`` edge, so no bench at the ports can show a split word. A check of
+the crossing itself needs a synchronizer model that skews its bits. The
+``fakeregfile_64x64`` model has no upset hook, so the case covers the
+predictor's engine only.
+
+The top engine's done was first read at the fifth to seventh ``ring_clk`` edge
+after it and the predictor's at the fifth, in runs with seeds 1 to 6. In zero-
+delay simulation the request and the acknowledge take two edges of the far
+clock each, and a change that just misses a copy waits one more round, which
+gives seven at most. When the first response of the PRED_RESET case is moved
+earlier, the held block carries the released prediction from acceptance at the
+fifth ``clk`` edge after the ring edge on, so the ninth has four edges in
+hand. Only the edge that clears PRED_RESET is timed this way, and the one that
+sets it is not.
+
+Two copies of the RTL with one fault each fail the dropped-setup case. In one
+a BIST leaves a pending setup in place (``loop-back from ffc12b46 to ffc12b2a
+with count 2 after a BIST dropped a pending setup``), and in the other the
+loop start register loads from a pending setup before its redirect is taken
+(``loop-back from ffc12ad2 to ffc12b2a``). The copies are not part of the
+repository.
+
+Changed checks
+--------------
+
+The case that reads a loop line left unwritten by an error response
+(``loops``) relied on the requested flag staying set. The error response is
+now late, and the cache takes no request for 30 cycles after the block's, so
+the redirect back to the loop start waits and then chooses the block from the
+buffer before the response gives the flag back. It still gives FETCH_ERROR.
+Because a setup takes its count from ``ex_loop_count`` alone, the testbench
+drives the inverted count on ``ex_redirect_loop_count`` with every setup.
+
+Reference model
+---------------
+
+The model follows the repaired rules. A redirect that replaces a pending one
+keeps the earlier one's loop setup, with the later redirect's count. An error
+response to a request made in the loop clears that line's requested flag at
+the edge that accepts it, and an error response dropped by a flush leaves its
+line unwritten, so a buffer fetch of the line gives FETCH_ERROR.
+
+The model sees neither the edge at which a fetch that follows a buffer fetch
+is chosen nor the edge at which a buffer fetch enters the ordered list, so it
+bounds the choice. It comes at least one edge per buffer fetch after the last
+request or redirect, and at least one edge before the line read of the buffer
+fetch ahead of it. When the bounds do not decide, a request for another block
+shows a buffer fetch, and so does a bundle that needs the fetch before any
+request. A request for the block itself shows a cache fetch unless the loop
+could have come round to the block again by then. Only in that case does the
+model stop checking until the next redirect, and it follows the loop buffer's
+flags from the requests meanwhile. The ``loops`` run meets this twice, at the
+error responses of the two first passes.
 
 Checks seen to fail
 ===================
@@ -301,10 +454,11 @@ What is not covered
 ===================
 
 The simulations are zero-delay RTL runs in Verilator, so a synchronizer never
-goes metastable and the 15 status bits always cross on the same edge. The
-sweeps show that a reset at any cycle offset gives a legal sequence, but not
-what a skewed multi-bit capture would show. Random initialisation fills the
-register files too, which every cold run clears with a BIST before traffic.
+goes metastable, and the status word's request and acknowledge always take two
+edges each. The sweeps show that a reset at any cycle offset gives a legal
+sequence, but not what a late synchronizer would show. Random initialisation
+fills the register files too, which every cold run clears with a BIST before
+traffic.
 
 The interface states that a BIST start written while ``rst_n`` is low is
 ignored. A start whose ring edge falls after ``rst_n`` rises but before the
@@ -312,6 +466,13 @@ next ``clk`` edge is ignored as well, because its synchronized bit reaches the
 start detector while the domain is still in reset. One a cycle later starts
 the engine. The interface does not state this, and the bench does not check
 it.
+
+A request that ``ic_req_ready`` holds through a whole BIST run is accepted
+after the run ends, and fetch then goes on from it without a redirect. The
+interface says that the front end is idle until the next redirect after a
+run. The RTL of 6041163 does the same. The dropped-setup case lets the held
+request go while the engine runs, and no check covers a request held past the
+end of a run.
 
 The netlist runs of the sign-off command start from random and all-ones
 states as well. They were not run for this page.

@@ -424,6 +424,22 @@ package ifu_model;
     block_t requested_block[64];
     int line_state[64];
 
+    // An error response gives its line's requested flag back at the edge
+    // that takes it, and a fetch of the block sees that only when it is
+    // picked after that edge. The pick edge of a fetch that follows a buffer
+    // fetch is not seen at the ports, so the clear stays pending here until
+    // the bounds below, the next request or a bundle that needs the fetch
+    // settle it.
+    longint clear_edge[64];
+    longint request_edge[64];
+    int fill_lines[longint];
+    int buffers_since_step;
+    int previous_read;
+    longint read_edges[$];
+    bit assume_buffer;
+    bit undecided;
+    bit blind_lines;
+
     bit stale_pending;
     redirect_t pending_redirect;
     longint last_step_edge;
@@ -491,7 +507,16 @@ package ifu_model;
       for (int i = 0; i < 64; i++) begin
         requested[i] = 0;
         line_state[i] = 0;
+        clear_edge[i] = -1;
+        request_edge[i] = -1;
       end
+      fill_lines.delete();
+      read_edges.delete();
+      buffers_since_step = 0;
+      previous_read = -1;
+      assume_buffer = 0;
+      undecided = 0;
+      blind_lines = 0;
       lines_unknown = 0;
       stale_pending = 0;
       last_step_edge = 0;
@@ -528,24 +553,46 @@ package ifu_model;
       return valid;
     endfunction
 
-    // the model loses track of fetch until the next redirect
-    function void go_blind(string reason = "");
+    // The model loses track of fetch until the next redirect. Requests made
+    // while blind leave the loop buffer's flags unknown, unless lines_known
+    // asks the model to go on following them from the requests.
+    function void go_blind(string reason = "", bit lines_known = 0);
       if (!blind) begin
         blind_events++;
         note_history(current_edge, 0);
-        // requests made while blind leave the loop buffer's flags unknown
-        lines_unknown = 1;
+        blind_lines = lines_known;
         if (trace)
           $display("TRACE %0d model blind %s", current_edge, reason);
       end
+      if (!lines_known) begin
+        lines_unknown = 1;
+        blind_lines = 0;
+      end
       blind = 1;
       ras_dirty = 1;
+    endfunction
+
+    // the flags of a cache request that the model takes without its fetch
+    function void note_request_flags(block_t block, bit error, longint serial, longint edge_number, bit stale);
+      int line;
+      if (!in_loop(block))
+        return;
+      line = block[5:0];
+      requested[line] = 1;
+      requested_block[line] = block;
+      line_state[line] = error ? 1 : stale ? 2 : 0;
+      request_edge[line] = edge_number;
+      clear_edge[line] = -1;
+      fill_lines[serial] = line;
     endfunction
 
     // checking resumes after a stretch the model did not follow (BIST)
     function void restart();
       records.delete();
       buffer_reads = 0;
+      read_edges.delete();
+      buffers_since_step = 0;
+      previous_read = -1;
       first_uses.delete();
       fetching = 0;
       blind = 0;
@@ -574,6 +621,7 @@ package ifu_model;
       for (int i = 0; i < 64; i++) begin
         requested[i] = 0;
         line_state[i] = 0;
+        clear_edge[i] = -1;
       end
     endfunction
 
@@ -647,6 +695,81 @@ package ifu_model;
       block_t block;
       block = fetch_pc[30:4];
       return in_loop(block) && requested[block[5:0]] && requested_block[block[5:0]] == block;
+    endfunction
+
+    // Earliest and latest edge at which the fetch at fetch_pc can have been
+    // picked. Every fetch holds the PC for an edge at least, and a buffer
+    // fetch is appended to the list at least an edge before its line read.
+    function longint pick_floor();
+      return last_step_edge + longint'(buffers_since_step);
+    endfunction
+
+    function longint pick_ceiling();
+      if (previous_read >= 0 && previous_read < read_edges.size())
+        return read_edges[previous_read] - 1;
+      return 64'h7fffffffffffffff;
+    endfunction
+
+    // 1 for a buffer fetch, 0 for a cache fetch, -1 while an error response's
+    // clear may or may not have come before the pick
+    function int fetch_class();
+      block_t block;
+      int line;
+      block = fetch_pc[30:4];
+      line = block[5:0];
+      if (!next_is_buffer())
+        return 0;
+      if (clear_edge[line] < 0)
+        return 1;
+      if (pick_floor() > clear_edge[line]) begin
+        requested[line] = 0;
+        clear_edge[line] = -1;
+        return 0;
+      end
+      if (pick_ceiling() <= clear_edge[line])
+        return 1;
+      return -1;
+    endfunction
+
+    // The class of the fetch at fetch_pc, told by a request for block at
+    // edge_number. A request for another block shows a buffer fetch. One for
+    // the same block is that fetch unless the loop could have come round to
+    // the block again by then, which the model cannot follow.
+    function int class_at_request(block_t block, longint edge_number);
+      int decided;
+      int line;
+      decided = fetch_class();
+      if (decided >= 0)
+        return decided;
+      line = fetch_pc[9:4];
+      if (block != fetch_pc[30:4])
+        return 1;
+      if (loop_count == 0 || edge_number <= pick_floor() + longint'(loop_end[30:4] - loop_start[30:4]) + 1) begin
+        requested[line] = 0;
+        clear_edge[line] = -1;
+        return 0;
+      end
+      return -1;
+    endfunction
+
+    // a line read at edge_number, in the order of the buffer fetches
+    function void note_read(longint edge_number);
+      if (active)
+        read_edges.push_back(edge_number);
+    endfunction
+
+    // A response taken at edge_number. An error response to a fetch made in
+    // the loop clears its line's requested flag, unless a request sets the
+    // flag at the same edge.
+    function void on_response(longint serial, bit error, longint edge_number);
+      int line;
+      if (!fill_lines.exists(serial))
+        return;
+      line = fill_lines[serial];
+      fill_lines.delete(serial);
+      if (!active || !error || !requested[line] || request_edge[line] == edge_number)
+        return;
+      clear_edge[line] = edge_number;
     endfunction
 
     // One step of the next-PC mux for the block at fetch_pc. Returns 0 when
@@ -833,17 +956,55 @@ package ifu_model;
       return 1;
     endfunction
 
+    // An undecided fetch that a bundle needs can only be a buffer fetch,
+    // since a cache fetch would have shown its request first.
     function bit generate_buffer_fetch();
       record_t r;
-      if (!fetching || blind || stale_pending || !next_is_buffer())
+      int decided;
+      if (!fetching || blind || stale_pending)
+        return 0;
+      decided = fetch_class();
+      if (decided < 0 && !assume_buffer) begin
+        undecided = 1;
+        return 0;
+      end
+      if (decided == 0)
         return 0;
       if (!step(1, 0, current_edge, r)) begin
         go_blind(why);
         return 0;
       end
       r.buffer_read = buffer_reads++;
+      previous_read = r.buffer_read;
+      buffers_since_step++;
       records.push_back(r);
       return 1;
+    endfunction
+
+    // walks the buffer fetches ahead of a request for block; 0 when the
+    // model has lost the order
+    function bit walk_to_request(block_t block, longint edge_number, bit stale);
+      int guard;
+      int decided;
+      record_t r;
+      guard = 0;
+      forever begin
+        decided = class_at_request(block, edge_number);
+        if (decided < 0) begin
+          go_blind("error response clear near the fetch", 1);
+          return 0;
+        end
+        if (decided == 0 || guard >= 4096)
+          return 1;
+        if (stale) begin
+          void'(step(1, 0, edge_number, r));
+          previous_read = -1;
+          buffers_since_step++;
+        end else if (!generate_buffer_fetch()) begin
+          return 0;
+        end
+        guard++;
+      end
     endfunction
 
     // called before the transfers of each edge
@@ -859,18 +1020,20 @@ package ifu_model;
         return;
       if (stale_pending) begin
         // the request that was waiting at the flush edge: old path, then the redirect
-        if (!blind && fetching) begin
-          guard = 0;
-          while (next_is_buffer() && guard < 4096) begin
-            void'(step(1, 0, edge_number, r));
-            guard++;
-          end
+        if (blind || !fetching || !walk_to_request(block, edge_number, 1)) begin
+          if (blind && blind_lines)
+            note_request_flags(block, error, serial, edge_number, 1);
+        end else begin
           if (fetch_pc[30:4] != block)
             fail($sformatf("request for block %h waiting at the flush edge, expected %h", block,
                            fetch_pc[30:4]));
           void'(step(0, error, edge_number, r));
-          if (in_loop(block))
-            line_state[block[5:0]] = 2;
+          // an error response never fills its line
+          if (in_loop(block)) begin
+            line_state[block[5:0]] = error ? 1 : 2;
+            request_edge[block[5:0]] = edge_number;
+            fill_lines[serial] = block[5:0];
+          end
           // whether a request taken with the redirect pushes is not stated
           if (r.pushed)
             ras_valid[r.push_slot] = 0;
@@ -879,17 +1042,19 @@ package ifu_model;
         apply_redirect(pending_redirect, edge_number, 1);
         return;
       end
-      if (blind)
+      if (blind) begin
+        if (blind_lines)
+          note_request_flags(block, error, serial, edge_number, 0);
         return;
+      end
       if (!fetching) begin
         fail($sformatf("request for block %h while the front end should be idle", block));
         return;
       end
-      guard = 0;
-      while (next_is_buffer() && guard < 4096) begin
-        if (!generate_buffer_fetch())
-          return;
-        guard++;
+      if (!walk_to_request(block, edge_number, 0)) begin
+        if (blind && blind_lines)
+          note_request_flags(block, error, serial, edge_number, 0);
+        return;
       end
       if (lines_unknown && in_loop(fetch_pc[30:4])) begin
         go_blind("loop buffer flags unknown");
@@ -908,6 +1073,12 @@ package ifu_model;
       end
       r.serial = serial;
       r.accepted = edge_number;
+      if (in_loop(block)) begin
+        request_edge[block[5:0]] = edge_number;
+        fill_lines[serial] = block[5:0];
+      end
+      buffers_since_step = 0;
+      previous_read = -1;
       if (trace)
         $display("TRACE %0d record %h start %0d cut %b end %0d target %h taken %b lb %b hit %b way %b kind %0d idx %h cnt %b hist %h ras %0d",
                  edge_number, r.block, r.start, r.cut, r.cut_end, {r.target, 1'b0}, r.taken, r.loop_back, r.btb_hit,
@@ -941,8 +1112,11 @@ package ifu_model;
           clear_lines();
       end
       last_step_edge = edge_number;
+      buffers_since_step = 0;
+      previous_read = -1;
       if (blind)
         lines_unknown = 1;
+      blind_lines = 0;
     endfunction
 
     // flush edge of a redirect; outstanding is the first serial number whose
@@ -951,7 +1125,8 @@ package ifu_model;
       if (!active)
         return;
       foreach (records[i]) begin
-        if (records[i].from_cache && records[i].serial >= outstanding && in_loop(records[i].block))
+        if (records[i].from_cache && !records[i].error && records[i].serial >= outstanding &&
+            in_loop(records[i].block))
           line_state[records[i].block[5:0]] = 2;
         // whether a request taken with the redirect pushes is not stated
         if (records[i].pushed && records[i].accepted == edge_number)
@@ -959,11 +1134,20 @@ package ifu_model;
       end
       records.delete();
       buffer_reads = 0;
+      read_edges.delete();
       first_uses.delete();
       issue_blind = 0;
       issue_pc = redirect.pc;
       issue_at_record = 0;
       if (waiting && fetching) begin
+        // A redirect that replaces a pending one keeps the earlier one's loop
+        // setup, with its own count.
+        if (stale_pending && pending_redirect.loop_valid && !redirect.loop_valid) begin
+          redirect.loop_valid = 1;
+          redirect.loop_start = pending_redirect.loop_start;
+          redirect.loop_end = pending_redirect.loop_end;
+          redirect.loop_set_count = redirect.loop_count;
+        end
         stale_pending = 1;
         pending_redirect = redirect;
       end else begin
@@ -1039,7 +1223,13 @@ package ifu_model;
         unchecked++;
         return;
       end
+      undecided = 0;
       first = find_record();
+      if (first == -1 && undecided) begin
+        assume_buffer = 1;
+        first = find_record();
+        assume_buffer = 0;
+      end
       if (first == -2) begin
         fail($sformatf("no fetched block holds pc %h", {issue_pc, 1'b0}));
         issue_blind = 1;
@@ -1064,45 +1254,53 @@ package ifu_model;
         return;
       end
 
-      // window of parcels along the stream
-      index = 0;
-      parcel = issue_pc[3:0];
-      cut = -1;
-      lenient = 0;
-      for (int w = 0; w < 16; w++) begin
-        value[w] = '0;
-        kind[w] = PARCEL_MISSING;
-        record_of[w] = -1;
+      // window of parcels along the stream, again with an undecided fetch
+      // taken as a buffer fetch when the bundle needs it
+      undecided = 0;
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        assume_buffer = attempt == 1;
+        index = 0;
+        parcel = issue_pc[3:0];
+        cut = -1;
+        lenient = 0;
+        for (int w = 0; w < 16; w++) begin
+          value[w] = '0;
+          kind[w] = PARCEL_MISSING;
+          record_of[w] = -1;
+        end
+        for (int w = 0; w < 16; w++) begin
+          bit [255:0] data;
+          if (!record_available(index))
+            break;
+          if (w > 0 && parcel == 0 && index > 0 &&
+              (records[index].block != records[index-1].block + 27'd1 || records[index].start != 0)) begin
+            fail($sformatf("fetch after block %h went to %h without a cut", records[index-1].block,
+                           records[index].block));
+            break;
+          end
+          data = program_image.block_data(records[index].block);
+          value[w] = data[16*parcel +: 16];
+          kind[w] = records[index].error ? PARCEL_ERROR : PARCEL_GOOD;
+          if (records[index].lenient)
+            lenient = 1;
+          record_of[w] = index;
+          if (records[index].cut && parcel == records[index].cut_end) begin
+            cut = w;
+            for (int k = w + 1; k < 16; k++)
+              kind[k] = PARCEL_PAST;
+            break;
+          end
+          parcel++;
+          if (parcel == 16) begin
+            parcel = 0;
+            index++;
+          end
+        end
+        d = decode_window(value, kind, cut);
+        assume_buffer = 0;
+        if (d.complete || !undecided)
+          break;
       end
-      for (int w = 0; w < 16; w++) begin
-        bit [255:0] data;
-        if (!record_available(index))
-          break;
-        if (w > 0 && parcel == 0 && index > 0 &&
-            (records[index].block != records[index-1].block + 27'd1 || records[index].start != 0)) begin
-          fail($sformatf("fetch after block %h went to %h without a cut", records[index-1].block,
-                         records[index].block));
-          break;
-        end
-        data = program_image.block_data(records[index].block);
-        value[w] = data[16*parcel +: 16];
-        kind[w] = records[index].error ? PARCEL_ERROR : PARCEL_GOOD;
-        if (records[index].lenient)
-          lenient = 1;
-        record_of[w] = index;
-        if (records[index].cut && parcel == records[index].cut_end) begin
-          cut = w;
-          for (int k = w + 1; k < 16; k++)
-            kind[k] = PARCEL_PAST;
-          break;
-        end
-        parcel++;
-        if (parcel == 16) begin
-          parcel = 0;
-          index++;
-        end
-      end
-      d = decode_window(value, kind, cut);
       if (d.complete) begin
         int needed;
         needed = d.error_stop ? d.error_at : d.last;

@@ -108,6 +108,8 @@ module ifu_tb;
   pc_t armed_end = '0;
   bit held_valid = 0;
   block_t held_block;
+  int ready_budget = -1;
+  int ready_hold_after[block_t];
   int in_flight = 0;
   int requests = 0;
   int error_responses = 0;
@@ -157,6 +159,9 @@ module ifu_tb;
   longint pred_reset_from = -1;
   bit pred_reset_flushed = 0;
   int pred_reset_checked = 0;
+  bit retry_in_place = 0;
+  bit forced_request = 0;
+  redirect_t forced_redirect;
   bit scramble = 0;
   block_t scramble_blocks[$];
   bit hits_forbidden = 0;
@@ -189,6 +194,13 @@ module ifu_tb;
   int buffer_latency_count = 0;
   int buffer_latency_histogram[16] = '{default: 0};
 
+  // port log of the directed cases
+  bit logging = 0;
+  bundle_t bundle_log[$];
+  longint bundle_log_edge[$];
+  block_t request_log[$];
+  longint request_log_edge[$];
+
   // figures
   bit measure_bubbles = 0;
   longint last_taken_edge = -1;
@@ -219,6 +231,9 @@ module ifu_tb;
   bit [7:0] ring_stream_address;
   bit [31:0] ring_stream_value;
   bit [14:0] status_log[$];
+  longint status_log_edge[$];
+  longint status_log_clk[$];
+  longint ring_edges_at_clk[EDGE_HISTORY];
 
   // line reads of a BIST run
   longint bist_first_read = -1;
@@ -253,8 +268,12 @@ module ifu_tb;
     join
   end
 
-  always @(posedge clk)
+  // Clock edges never coincide (1,176 ps against 10 ns from 3,137 ps), so
+  // this is the count of ring_clk edges before clk edge clk_edges + 1.
+  always @(posedge clk) begin
+    ring_edges_at_clk[(clk_edges + 1) % EDGE_HISTORY] <= ring_edges;
     clk_edges <= clk_edges + 1;
+  end
 
   always @(posedge ring_clk)
     ring_edges <= ring_edges + 1;
@@ -340,12 +359,14 @@ module ifu_tb;
     ex_update_kind = 2'($urandom_range(1, 3));
   endfunction
 
+  // A setup takes its count from ex_loop_count alone, so its
+  // ex_redirect_loop_count carries other bits.
   function automatic void drive_redirect(redirect_t r);
     ex_redirect_valid = 1;
     ex_redirect_pc = r.pc;
     ex_redirect_history = r.history;
     ex_redirect_ras_ptr = r.ras_ptr;
-    ex_redirect_loop_count = r.loop_count;
+    ex_redirect_loop_count = r.loop_valid ? ~r.loop_set_count : r.loop_count;
     ex_loop_valid = r.loop_valid;
     ex_loop_start = r.loop_start;
     ex_loop_end = r.loop_end;
@@ -459,7 +480,11 @@ module ifu_tb;
     // faults of fetch: execute the bundle again
     if (seen.fault[FAULT_FETCH] || seen.fault[FAULT_CUT]) begin
       redirect = make_redirect(seen.pc, history);
-      if (arch_loop_active && seen.pc >= arch_loop_start && seen.pc <= arch_loop_end) begin
+      if (retry_in_place && seen.fault[FAULT_FETCH]) begin
+        // the state that the bundle carries, and no new loop setup
+        redirect.ras_ptr = seen.pred[37:34];
+        redirect.loop_count = seen.loop_count;
+      end else if (arch_loop_active && seen.pc >= arch_loop_start && seen.pc <= arch_loop_end) begin
         redirect.loop_valid = 1;
         redirect.loop_start = arch_loop_start;
         redirect.loop_end = arch_loop_end;
@@ -734,6 +759,7 @@ module ifu_tb;
                        fakeregfile_64x64_hooks::read_edges - read_edges_seen));
       read_edges_seen = fakeregfile_64x64_hooks::read_edges;
       line_reads.push_back(clk_edges);
+      model.note_read(clk_edges);
       if (bist_first_read < 0)
         bist_first_read = clk_edges;
       bist_last_read = clk_edges;
@@ -810,6 +836,8 @@ module ifu_tb;
     end else begin
       ready = !(ready_low_percent > 0 && $urandom_range(99) < ready_low_percent);
     end
+    if (ready_budget == 0)
+      ready = 0;
     if (!ready)
       ready_low_cycles++;
     if (!response_offered && cache_queue.size() > 0 && cache_queue[0].due <= e &&
@@ -842,6 +870,10 @@ module ifu_tb;
       if (e == flush_edge) begin
         bundles_discarded++;
       end else begin
+        if (logging) begin
+          bundle_log.push_back(seen);
+          bundle_log_edge.push_back(e);
+        end
         if (model.active) begin
           model.check_bundle(seen, e);
           check_buffer_latency();
@@ -906,6 +938,11 @@ module ifu_tb;
         test_redirect_fresh = 0;
       end
     end
+    if (!redirecting && forced_request && ex_allowed) begin
+      redirecting = 1;
+      redirect = forced_redirect;
+      forced_request = 0;
+    end
     if (!updating && update_queue.size() > 0 && ex_allowed) begin
       updating = 1;
       update = update_queue.pop_front();
@@ -944,6 +981,17 @@ module ifu_tb;
       end
       if (entry.error)
         error_responses++;
+      if (ready_budget > 0)
+        ready_budget--;
+      if (request_block >= armed_start[30:4] && request_block <= armed_end[30:4] &&
+          ready_hold_after.exists(request_block)) begin
+        ready_hold = ready_hold_after[request_block];
+        ready_hold_after.delete(request_block);
+      end
+      if (logging) begin
+        request_log.push_back(request_block);
+        request_log_edge.push_back(e);
+      end
       latency = $urandom_range(latency_min, latency_max);
       if (block_latency.exists(request_block))
         latency = block_latency[request_block];
@@ -967,6 +1015,7 @@ module ifu_tb;
     held_valid = request_valid && !ready;
     held_block = request_block;
     if (response_offered && response_ready) begin
+      model.on_response(cache_queue[0].serial, cache_queue[0].error, e);
       void'(cache_queue.pop_front());
       response_offered = 0;
       response_sequence++;
@@ -1031,13 +1080,18 @@ module ifu_tb;
       end else begin
         ring_access_t a;
         int latency;
+        longint sampled;
         a = ring_sent.pop_front();
-        latency = int'(ring_edges - ring_sent_edge.pop_front());
+        sampled = ring_sent_edge.pop_front();
+        latency = int'(ring_edges - sampled);
         ring_latency = latency;
         if (latency != 0)
           fail($sformatf("ring response %0d cycles late", latency));
-        if (a.id == STREAM_ID && a.address == REG_BIST_STATUS)
+        if (a.id == STREAM_ID && a.address == REG_BIST_STATUS) begin
           status_log.push_back(ring_out_data[14:0]);
+          status_log_edge.push_back(sampled);
+          status_log_clk.push_back(clk_edges);
+        end
         else if (a.id == STREAM_ID && ring_out_data != a.data)
           fail($sformatf("ring register %h reads %h in a stream of reads, expected %h", a.address, ring_out_data,
                          a.data));
@@ -1186,6 +1240,30 @@ module ifu_tb;
     end
   endtask
 
+  // a redirect driven at the next clk edge, whatever is pending
+  task automatic force_redirect(redirect_t r);
+    forced_redirect = r;
+    forced_request = 1;
+    while (forced_request)
+      @(posedge clk);
+  endtask
+
+  function automatic void clear_logs();
+    bundle_log.delete();
+    bundle_log_edge.delete();
+    request_log.delete();
+    request_log_edge.delete();
+  endfunction
+
+  function automatic int requests_for(block_t block, longint from_edge = 0);
+    int count;
+    count = 0;
+    foreach (request_log[i])
+      if (request_log[i] == block && request_log_edge[i] >= from_edge)
+        count++;
+    return count;
+  endfunction
+
   task automatic run_bundles(int n);
     int target;
     target = exec_bundles + n;
@@ -1257,7 +1335,7 @@ module ifu_tb;
         fail($sformatf("BIST done while busy, status %h", status));
       if (!status_visible && status[14:3] != '0)
         fail($sformatf("predictor BIST status %h seen through PRED_STATUS_ISO", status));
-      // done bits of an earlier run stay until this one shows busy
+      // busy can read 0 for a few ring cycles after the start
       if (busy_seen && (status & want) == want && !(top && status[0]) && !(pred && status_visible && status[3]))
         break;
       if (clk_edges - start_edge > 6000) begin
@@ -1697,13 +1775,18 @@ module ifu_tb;
   endfunction
 
   // Stop at the setup of the loop, let its first pass fill the lines, then set
-  // it up again with an error on the second block. After a redirect back to the
-  // loop start that block is a buffer fetch of an unwritten line.
+  // it up again with a late error response on the second block. The cache
+  // takes no request for 30 cycles after that block's, so a redirect back to
+  // the loop start waits, and once taken it picks the block from the buffer
+  // before the error response has given the block's requested flag back. That
+  // buffer fetch reads an unwritten line.
   task automatic unwritten_line(loop_info_t info);
     redirect_t again;
+    block_t second;
     int guard;
     int errors_then;
     errors_then = faults_seen[FAULT_FETCH];
+    second = info.start[30:4] + 27'd1;
     stall_on_setup = info.start;
     guard = 0;
     while (stall_on_setup != '0) begin
@@ -1716,11 +1799,26 @@ module ifu_tb;
       end
     end
     wait_clk(40);
-    flush_error[info.start[30:4] + 27'd1] = 1;
+    flush_error[second] = 1;
+    flush_miss[second] = 60;
+    ready_hold_after[second] = 30;
     send_redirect(held_setup);
-    wait_clk(40);
+    guard = 0;
+    while (!(held_valid && held_block == second + 27'd1) && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 100)
+      fail($sformatf("no request for block %h held by ic_req_ready", second + 27'd1));
+    // the loop start's response taken, so that its line is written
+    while (!(cache_queue.size() > 0 && cache_queue[0].block == second) && guard < 200) begin
+      @(posedge clk);
+      guard++;
+    end
+    // no loop-back, so the block is fetched once on the new path
     again = held_setup;
     again.loop_valid = 0;
+    again.loop_count = 0;
     send_redirect(again);
     stall_forced = 0;
     run_bundles(100);
@@ -1728,8 +1826,213 @@ module ifu_tb;
       fail("no FETCH_ERROR from a loop line left unwritten by an error response");
   endtask
 
+  // A redirect with a loop setup waits behind a request that ic_req_ready
+  // holds, and three cycles later a redirect to the loop start without a
+  // setup replaces it. The setup must still take effect when the redirect is
+  // taken, with the later redirect's count: three loop-backs, with blocks s
+  // and s + 1 from the cache once. Nothing is written from block s - 4 on, so
+  // every parcel is a bundle.
+  task automatic replaced_setup(block_t s);
+    redirect_t r;
+    pc_t first;
+    pc_t last;
+    longint release_edge;
+    int guard;
+    int backs;
+    first = {s, 4'd2};
+    last = {s + 27'd1, 4'd9};
+    exec_on = 0;
+    clear_logs();
+    logging = 1;
+
+    // two requests accepted, the third held
+    ready_budget = 2;
+    r = '0;
+    r.valid = 1;
+    r.pc = {s - 27'd4, 4'd0};
+    force_redirect(r);
+    guard = 0;
+    while (!(held_valid && held_block == s - 27'd2) && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 100)
+      fail($sformatf("no request for block %h held by ic_req_ready", s - 27'd2));
+
+    r.pc = first;
+    r.loop_valid = 1;
+    r.loop_start = first;
+    r.loop_end = last;
+    r.loop_set_count = 16'd5;
+    force_redirect(r);
+    wait_clk(2);
+    r = '0;
+    r.valid = 1;
+    r.pc = first;
+    r.loop_count = 16'd3;
+    force_redirect(r);
+    wait_clk(12);
+    release_edge = clk_edges;
+    ready_budget = -1;
+    wait_clk(250);
+
+    backs = 0;
+    foreach (bundle_log[i])
+      if (bundle_log[i].pred[1]) begin
+        if (bundle_log[i].pc != last || bundle_log[i].next_pc != first ||
+            bundle_log[i].loop_count != 16'(3 - backs))
+          fail($sformatf("loop-back from %h to %h with count %0d, expected from %h to %h with count %0d",
+                         {bundle_log[i].pc, 1'b0}, {bundle_log[i].next_pc, 1'b0}, bundle_log[i].loop_count,
+                         {last, 1'b0}, {first, 1'b0}, 3 - backs));
+        backs++;
+      end
+    if (backs != 3 || requests_for(s, release_edge) != 1 || requests_for(s + 27'd1, release_edge) != 1)
+      fail($sformatf("loop setup lost when a redirect replaced it while it waited for ic_req_ready: %0d loop-backs at %h (expected 3), blocks %h and %h requested %0d and %0d times (expected once each)",
+                     backs, {last, 1'b0}, s, s + 27'd1, requests_for(s, release_edge),
+                     requests_for(s + 27'd1, release_edge)));
+    logging = 0;
+  endtask
+
+  // After replaced_setup: a redirect with the setup of another loop waits
+  // behind a held request when a top BIST starts. The run drops the redirect
+  // with its setup, so a redirect without a setup afterwards loops in the
+  // first loop again, with its own count.
+  task automatic dropped_setup(block_t s);
+    redirect_t r;
+    pc_t first;
+    pc_t last;
+    int guard;
+    int backs;
+    first = {s, 4'd2};
+    last = {s + 27'd1, 4'd9};
+    ready_budget = 0;
+    guard = 0;
+    while (!held_valid && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!held_valid)
+      fail("no request held by ic_req_ready before the BIST");
+    model.active = 0;
+    bist_window = 1;
+    r = '0;
+    r.valid = 1;
+    r.pc = {s + 27'd4, 4'd5};
+    r.loop_valid = 1;
+    r.loop_start = r.pc;
+    r.loop_end = {s + 27'd5, 4'd3};
+    r.loop_set_count = 16'd4;
+    force_redirect(r);
+    // The held request is let go while the engine runs. One that ready holds
+    // past the run's end is taken afterwards and fetch goes on from it with no
+    // redirect, which the interface does not allow.
+    bist_start_edge = -1;
+    fork
+      run_bist(1, 0);
+      begin
+        while (bist_start_edge < 0)
+          @(posedge clk);
+        wait_clk(100);
+        ready_budget = -1;
+      end
+    join
+    wait_clk(20);
+    bist_window = 0;
+
+    // the run cleared the loop buffer's flags
+    model.restart();
+    model.clear_lines();
+    clear_logs();
+    logging = 1;
+    r = '0;
+    r.valid = 1;
+    r.pc = first;
+    r.loop_count = 16'd2;
+    force_redirect(r);
+    wait_clk(200);
+    backs = 0;
+    foreach (bundle_log[i])
+      if (bundle_log[i].pred[1]) begin
+        if (bundle_log[i].pc != last || bundle_log[i].next_pc != first ||
+            bundle_log[i].loop_count != 16'(2 - backs))
+          fail($sformatf("loop-back from %h to %h with count %0d after a BIST dropped a pending setup, expected from %h to %h with count %0d",
+                         {bundle_log[i].pc, 1'b0}, {bundle_log[i].next_pc, 1'b0}, bundle_log[i].loop_count,
+                         {last, 1'b0}, {first, 1'b0}, 2 - backs));
+        backs++;
+      end
+    if (backs != 2)
+      fail($sformatf("%0d loop-backs after a BIST dropped a pending redirect with a loop setup, expected 2 in the earlier loop",
+                     backs));
+    logging = 0;
+    exec_on = 1;
+  endtask
+
+  // A three-block loop whose first request for its second block gets an
+  // error response. Execute retries each FETCH_ERROR bundle in place, with the
+  // history, stack pointer and count that the bundle carries and no new loop
+  // setup, so the block must be requested from the cache again and not read
+  // from its unwritten loop-buffer line.
+  task automatic error_retry(loop_info_t info);
+    block_t failed;
+    pc_t retry_pc;
+    longint retry_flush;
+    bit retrying;
+    bit entered;
+    int retries;
+    int good;
+    int seen;
+    int guard;
+    failed = info.start[30:4] + 27'd1;
+    flush_error[failed] = 1;
+    retry_in_place = 1;
+    clear_logs();
+    logging = 1;
+    start_at(info.entry);
+    retrying = 0;
+    entered = 0;
+    retries = 0;
+    good = 0;
+    seen = 0;
+    guard = 0;
+    while (guard < 8000 && !(entered && !arch_loop_active)) begin
+      @(posedge clk);
+      guard++;
+      if (arch_loop_active)
+        entered = 1;
+      while (seen < bundle_log.size()) begin
+        bundle_t b;
+        b = bundle_log[seen];
+        seen++;
+        if (b.fault[FAULT_FETCH]) begin
+          if (retrying && b.pc == retry_pc)
+            fail($sformatf("FETCH_ERROR again at %h when execute retried it in place after an error response in the loop's first pass: block %h requested %0d times since the retry",
+                           {b.pc, 1'b0}, failed, requests_for(failed, retry_flush + 1)));
+          retries++;
+          retry_pc = b.pc;
+          // execute answers the bundle taken at this edge with the redirect
+          retry_flush = bundle_log_edge[seen - 1] + 1;
+          retrying = 1;
+        end else if (b.pc[30:4] == failed && b.valid != 0) begin
+          good++;
+          retrying = 0;
+        end
+      end
+      // a retry with a loop setup ends a livelock
+      if (retries >= 3)
+        retry_in_place = 0;
+    end
+    if (guard >= 8000)
+      fail("the loop with an error response in its first pass never ended");
+    if (retries == 0 || requests_for(failed) < 2 || good == 0)
+      fail($sformatf("error response in the loop's first pass: %0d FETCH_ERROR bundles, block %h requested %0d times, %0d good bundles from it",
+                     retries, failed, requests_for(failed), good));
+    retry_in_place = 0;
+    logging = 0;
+  endtask
+
   task automatic run_loops();
     pc_t start;
+    pc_t free;
     int blocks[$];
     int counts[$];
     bit skips[$];
@@ -1738,6 +2041,11 @@ module ifu_tb;
     counts = '{0, 1, 2, 100, 1, 2, 100, 3, 3, 4, 5};
     skips = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1};
     start = builder.loop_sequence(blocks, counts, skips);
+    // a loop outside the sequence, which goes back to its start
+    info = builder.loop(3, 50);
+    void'(builder.closing_jump(start));
+    free = builder.region(0);
+    builder.high_block = free[30:4] + 27'd40;
     bring_up(1);
     loop_cache_setup();
     // the first pass of the four-block loop misses for 20 cycles
@@ -1750,9 +2058,12 @@ module ifu_tb;
     latency_max = 3;
     exec_on = 1;
     plant_all(builder.plants);
+    replaced_setup(free[30:4] + 27'd4);
+    dropped_setup(free[30:4] + 27'd4);
     start_at(start);
     run_bundles(1500);
     unwritten_line(builder.loops[5]);
+    error_retry(builder.loops[11]);
     // the same loops with a 20-cycle first pass everywhere, then with the loop buffer off
     foreach (builder.loops[i]) begin
       info = builder.loops[i];
@@ -1894,14 +2205,25 @@ module ifu_tb;
   // Judges the BIST_STATUS reads of one top BIST run: idle or the last run's
   // done, busy, done, and after an rst_n idle again. Any other order, a result
   // bit or a bit of the predictor's engine is a false event of the crossing.
-  function automatic void judge_status(bit cleared, string when);
+  // From read hidden_from on (the first read after a ring_rst_n), done reads 0
+  // until a word requested after the reset has crossed, so idle reads are
+  // passed over there until done shows.
+  function automatic void judge_status(bit cleared, string when, int hidden_from = -1);
     int phase;
     bit bad;
+    bit hidden;
     phase = 0;
     bad = 0;
+    hidden = 0;
     foreach (status_log[i]) begin
       bit [14:0] value;
       value = status_log[i];
+      if (i == hidden_from)
+        hidden = 1;
+      if (value[1])
+        hidden = 0;
+      if (hidden && value == '0)
+        continue;
       if (value[14:2] != '0 || value[1:0] == 2'b11)
         bad = 1;
       else if (value[1:0] == 2'b01)
@@ -1931,6 +2253,7 @@ module ifu_tb;
   task automatic status_crossing_resets();
     longint run_length;
     longint first_read;
+    int hidden_from;
     ring_write(REG_BIST_CTRL, 32'h0);
     bist_first_read = -1;
     ring_write(REG_BIST_CTRL, 32'h1);
@@ -1942,6 +2265,8 @@ module ifu_tb;
         int guard;
         ring_write(REG_BIST_CTRL, 32'h0);
         status_log.delete();
+        status_log_edge.delete();
+        status_log_clk.delete();
         ring_stream_on(REG_BIST_STATUS);
         bist_first_read = -1;
         ring_write(REG_BIST_CTRL, 32'h1);
@@ -1953,6 +2278,7 @@ module ifu_tb;
         first_read = bist_first_read;
         wait_edge(first_read + run_length + longint'(j));
         if (ring_side) begin
+          hidden_from = status_log.size();
           ring_reset_now(4);
           ring_first_access();
         end else begin
@@ -1965,7 +2291,7 @@ module ifu_tb;
         if (bist_last_read - first_read != run_length)
           fail($sformatf("BIST run of %0d cycles, %0d before", bist_last_read - first_read, run_length));
         judge_status(!ring_side, $sformatf("%s %0d cycles after the last read", ring_side ? "ring_rst_n" : "rst_n",
-                                           j + 1));
+                                           j + 1), ring_side ? hidden_from : -1);
       end
     end
     ring_write(REG_BIST_CTRL, 32'h0);
@@ -2239,13 +2565,103 @@ module ifu_tb;
       fail($sformatf("only %0d loop-buffer fetches", model.buffer_fetches));
   endtask
 
+  // The block held waits at the request cap of six through a PRED_RESET pulse,
+  // with a conditional BTB entry of its own and counters cleared by the
+  // bring-up BIST. Its request must carry a lookup made after the release.
+  // The cache answers 120 edges after a request, except that the first
+  // answer is moved to the eighth clk edge after the ring edge that clears
+  // PRED_RESET, so the held block is accepted at the ninth.
+  task automatic reset_at_cap(block_t held);
+    redirect_t r;
+    realtime set_edge;
+    realtime clear_edge;
+    longint clear_clk;
+    int requests_then;
+    int guard;
+    int checked;
+    int wrong;
+    model.begin_change("PRED_RESET at the request cap");
+    exec_on = 0;
+    update_queue.push_back(plant_update(held, 4'd15, {held + 27'd9, 4'd0}, 2'd0, 1, 0));
+    while (update_queue.size() > 0)
+      @(posedge clk);
+    wait_clk(4);
+    latency_min = 120;
+    latency_max = 120;
+    clear_logs();
+    logging = 1;
+    requests_then = requests;
+    r = '0;
+    r.valid = 1;
+    r.pc = {held - 27'd6, 4'd0};
+    force_redirect(r);
+    guard = 0;
+    while (requests - requests_then < 6 && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    wait_clk(4);
+    if (requests - requests_then != 6 || ic_req_valid)
+      fail($sformatf("%0d requests before the cap, expected 6", requests - requests_then));
+
+    ring_write_sampled(REG_CTRL, CTRL_LB_ENABLE | CTRL_PRED_RESET, set_edge);
+    ring_write_sampled(REG_CTRL, CTRL_LB_ENABLE, clear_edge);
+    #(clear_edge - $realtime + 1ps);
+    clear_clk = clk_edges;
+    if (cache_queue.size() == 0 || cache_queue[0].due <= clear_clk + 8)
+      fail("the held block's cap was released before PRED_RESET was cleared");
+    else
+      cache_queue[0].due = clear_clk + 8;
+
+    guard = 0;
+    while (guard < 400 && requests_for(held + 27'd1) == 0) begin
+      @(posedge clk);
+      guard++;
+    end
+    wait_clk(140);
+    if (request_log.size() < 7 || request_log[6] != held)
+      fail($sformatf("block %h not requested after the first response", held));
+    else
+      $display("PRED_RESET at the cap: block %h accepted at clk edge %0d after the ring edge that cleared it", held,
+               request_log_edge[6] - clear_clk);
+    checked = 0;
+    wrong = 0;
+    foreach (bundle_log[i])
+      if (bundle_log[i].pc[30:4] == held) begin
+        bit [64:0] pred;
+        pred = bundle_log[i].pred;
+        checked++;
+        if (!pred[2] || pred[3] || pred[5:4] != 2'd0 || pred[18:6] != held[12:0] || pred[20:19] != 2'd0 ||
+            pred[33:21] != '0 || pred[0]) begin
+          if (wrong == 0)
+            fail($sformatf("block %h held at the request cap through PRED_RESET: bundle at %h with taken %b btb_hit %b way %b kind %0d index %h counter %0d history %h, expected the lookup after the release (btb_hit 1, way 0, kind 0, index %h, counter 0, history 0)",
+                           held, {bundle_log[i].pc, 1'b0}, pred[0], pred[2], pred[3], pred[5:4], pred[18:6],
+                           pred[20:19], pred[33:21], held[12:0]));
+          wrong++;
+        end
+      end
+    if (wrong > 1)
+      fail($sformatf("%0d of the %0d bundles from block %h kept the prediction made in reset", wrong, checked, held));
+    if (checked < 16)
+      fail($sformatf("only %0d bundles from block %h", checked, held));
+    logging = 0;
+    latency_min = 1;
+    latency_max = 3;
+    exec_on = 1;
+    model.end_change();
+  endtask
+
   task automatic run_power();
     pc_t start;
+    pc_t free;
     bit [31:0] status;
     builder.weight_call = 0;
     builder.weight_alternate = 10;
     start = builder.branchy(80);
+    free = builder.region(0);
+    builder.high_block = free[30:4] + 27'd40;
     bring_up(1);
+    reset_at_cap(free[30:4] + 27'd6);
     latency_min = 1;
     latency_max = 3;
     stall_percent = 10;
@@ -2377,6 +2793,174 @@ module ifu_tb;
       fail($sformatf("only %0d BAD_CUT bundles", faults_seen[FAULT_CUT]));
   endtask
 
+  // Judges the BIST_STATUS reads of the stream from entry first on, for the
+  // engines in started (bit 0 top, bit 1 predictor) of a run started at clk
+  // edge start_clk whose own result is want.
+  function automatic void judge_restart(bit [1:0] started, longint start_clk, bit [14:0] want, ref int first,
+                                        ref bit [1:0] busy_seen, ref bit [1:0] done_seen);
+    // March C- makes ten accesses to every word, so no run ends sooner
+    int shortest[2] = '{640, 1280};
+    string name[2] = '{"top", "predictor"};
+    while (first < status_log.size()) begin
+      bit [14:0] value;
+      longint at_clk;
+      value = status_log[first];
+      at_clk = status_log_clk[first];
+      first++;
+      for (int e = 0; e < 2; e++) begin
+        bit busy;
+        bit done;
+        bit [5:0] result;
+        bit [5:0] result_want;
+        if (!started[e])
+          continue;
+        busy = e ? value[3] : value[0];
+        done = e ? value[4] : value[1];
+        result = e ? {value[5], 1'b0, value[14:11]} : {value[2], value[10:6]};
+        result_want = e ? {want[5], 1'b0, want[14:11]} : {want[2], want[10:6]};
+        if (done && !done_seen[e] && at_clk - start_clk < shortest[e])
+          fail($sformatf("BIST_STATUS %h read %0d clk cycles after the %s engine was started again shows the done bit of its earlier run",
+                         value, at_clk - start_clk, name[e]));
+        if (!done && result != '0)
+          fail($sformatf("BIST_STATUS %h shows %s fail bits before the new run is done, from the earlier run",
+                         value, name[e]));
+        if (done && busy)
+          fail($sformatf("BIST_STATUS %h: %s done while busy", value, name[e]));
+        if (done && result != result_want)
+          fail($sformatf("BIST_STATUS %h: %s done without the run's final fail bits %h", value, name[e],
+                         result_want));
+        if (busy_seen[e] && !busy && !done)
+          fail($sformatf("BIST_STATUS %h: %s busy fell before done", value, name[e]));
+        if (busy)
+          busy_seen[e] = 1;
+        if (done)
+          done_seen[e] = 1;
+      end
+    end
+  endfunction
+
+  // The first stream read sampled at the ninth ring_clk edge after the clk
+  // edge at which an engine showed done, or later, must show it.
+  function automatic void check_status_latency(int engine, longint change_edge);
+    string name;
+    longint ring_before;
+    longint first_done;
+    name = "top";
+    if (engine)
+      name = "predictor";
+    ring_before = ring_edges_at_clk[change_edge % EDGE_HISTORY];
+    first_done = -1;
+    foreach (status_log[i]) begin
+      bit done;
+      done = engine ? status_log[i][4] : status_log[i][1];
+      if (done && first_done < 0 && status_log_edge[i] > ring_before)
+        first_done = status_log_edge[i] - ring_before;
+      if (status_log_edge[i] >= ring_before + 9 && !done) begin
+        fail($sformatf("BIST_STATUS %h sampled at ring_clk edge %0d after clk edge %0d does not show the %s engine's done of that edge",
+                       status_log[i], status_log_edge[i] - ring_before, change_edge, name));
+        break;
+      end
+    end
+    $display("bist %s done read from ring_clk edge %0d after it", name, first_done);
+  endfunction
+
+  // An engine started while its done bit, and for the predictor its fail
+  // bits, still show an earlier run, read back to back from the start on.
+  // No read may show the earlier result or an inconsistent word, and the
+  // redirect sent once done has been seen must be followed by a request. With
+  // final_fault, gshare macro 1 gives one bad read at the last read of the
+  // run, in the final up (r0) element, so done and fail change at one edge.
+  task automatic restart_bist(bit top, bit pred, block_t target, bit [3:0] pred_fail_map = '0,
+                              bit final_fault = 0);
+    bit [31:0] status;
+    bit [14:0] want;
+    bit [14:0] mask;
+    bit [1:0] started;
+    bit [1:0] busy_seen;
+    bit [1:0] done_seen;
+    realtime write_edge;
+    longint start_clk;
+    longint pred_done_edge;
+    int upsets_then;
+    int first;
+    int guard;
+    int requests_then;
+    bit armed;
+    redirect_t r;
+    started = {pred, top};
+    want = '0;
+    want[1] = top;
+    want[4] = pred;
+    want[5] = pred && pred_fail_map != '0;
+    want[14:11] = pred ? pred_fail_map : 4'h0;
+    mask = {pred ? 4'hf : 4'h0, top ? 5'h1f : 5'h00, {3{pred}}, {3{top}}};
+    ring_read(REG_BIST_STATUS, status);
+    if ((top && !status[1]) || (pred && !status[4]))
+      fail($sformatf("BIST_STATUS %h before the restart shows no earlier result", status));
+
+    bist_first_read = -1;
+    bist_last_read = -1;
+    upsets_then = fakeregfile_128x64_hooks::upset_reads;
+    pred_done_edge = -1;
+    armed = 0;
+    status_log.delete();
+    status_log_edge.delete();
+    status_log_clk.delete();
+    ring_write_sampled(REG_BIST_CTRL, {30'h0, pred, top}, write_edge);
+    start_clk = clk_edges;
+    ring_stream_on(REG_BIST_STATUS);
+    busy_seen = '0;
+    done_seen = '0;
+    first = 0;
+    guard = 0;
+    while ((done_seen & started) != started && guard < 4000) begin
+      @(posedge clk);
+      #(1ps);
+      guard++;
+      // armed in the fourth element, after the last zeros before it are written to row 127
+      if (final_fault && !armed && clk_edges >= start_clk + 770) begin
+        plant_read_upsets('{"g_gshare[1]."}, 127, $urandom_range(63));
+        armed = 1;
+      end
+      if (final_fault && pred_done_edge < 0 && fakeregfile_128x64_hooks::upset_reads != upsets_then)
+        pred_done_edge = clk_edges + 1;
+      judge_restart(started, start_clk, want, first, busy_seen, done_seen);
+    end
+    ring_stream = 0;
+    wait_ring(3);
+    judge_restart(started, start_clk, want, first, busy_seen, done_seen);
+    if ((done_seen & started) != started)
+      fail($sformatf("BIST restart (top %0d predictor %0d) never read done", top, pred));
+    if (top)
+      check_status_latency(0, bist_last_read + 1);
+    if (final_fault) begin
+      if (fakeregfile_128x64_hooks::upset_reads != upsets_then + 1)
+        fail($sformatf("%0d bad reads in the final element, expected 1",
+                       fakeregfile_128x64_hooks::upset_reads - upsets_then));
+      else
+        check_status_latency(1, pred_done_edge);
+    end
+
+    ring_read(REG_BIST_STATUS, status);
+    if ((status[14:0] & mask) != want)
+      fail($sformatf("BIST_STATUS %h after the restart (top %0d predictor %0d), expected %h", status, top, pred,
+                     want));
+    ring_write(REG_BIST_CTRL, 32'h0);
+    requests_then = requests;
+    r = '0;
+    r.valid = 1;
+    r.pc = {target, 4'd0};
+    force_redirect(r);
+    wait_clk(40);
+    if (requests == requests_then) begin
+      fail($sformatf("no request after the redirect that followed the done bit of the restarted BIST (top %0d predictor %0d): the run was still going",
+                     top, pred));
+      wait_clk(3000);
+      force_redirect(r);
+      wait_clk(40);
+    end
+  endtask
+
   task automatic run_ring();
     pc_t start;
     pc_t x;
@@ -2471,6 +3055,18 @@ module ifu_tb;
     run_bundles(300);
     bist_in_traffic(1, 1, start);
     run_bundles(400);
+
+    // engines started again over an earlier result, fetch stopped
+    exec_on = 0;
+    model.active = 0;
+    traffic_expected = 0;
+    stall_percent = 0;
+    bist_window = 1;
+    x = builder.region(0);
+    restart_bist(1, 0, x[30:4]);
+    restart_bist(0, 1, x[30:4] + 27'd8, 4'b0010, 1);
+    restart_bist(1, 1, x[30:4] + 27'd16);
+    bist_window = 0;
   endtask
 
   task automatic run_errors();
