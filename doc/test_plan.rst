@@ -361,8 +361,13 @@ On 6041163 the status word case is cut short by the earlier run's done bit. In
 a copy of the run in which a PRED_RESET pulse clears PRED_DONE first, the case
 passes there too. The old crossing had a two-flop synchronizer for each of the
 15 status bits, and in a zero-delay simulation every bit moves at the same
-``ring_clk`` edge, so no bench at the ports can show a split word. A check of
-the crossing itself needs a synchronizer model that skews its bits. The
+``ring_clk`` edge, so no bench at the ports can show a split word. The
+crossing itself is checked by the project's own status crossing check (``make
+check-status-crossing``), which runs the ring node and both engines with
+synchronizers that resolve a changing bit at random one edge late. It fails on
+every run with the ring node of 6041163 (``done without the run's final fail
+bits``, ``done from the previous run after the start write``) and passes on
+the repaired one. The
 ``fakeregfile_64x64`` model has no upset hook, so the case covers the
 predictor's engine only.
 
@@ -453,9 +458,10 @@ repository.
 What is not covered
 ===================
 
-The simulations are zero-delay RTL runs in Verilator, so a synchronizer never
-goes metastable, and the status word's request and acknowledge always take two
-edges each. The sweeps show that a reset at any cycle offset gives a legal
+The bench's simulations are zero-delay RTL runs in Verilator, so a
+synchronizer never goes metastable, and the status word's request and
+acknowledge always take two edges each. Only the status crossing check above
+models a late synchronizer, and only for the ring node and the engines. The sweeps show that a reset at any cycle offset gives a legal
 sequence, but not what a late synchronizer would show. Random initialisation
 fills the register files too, which every cold run clears with a BIST before
 traffic.
