@@ -479,7 +479,7 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 28, at sign-off's load (each register file at
+   Measured figures of run 29, at sign-off's load (each register file at
    the power its Liberty view gives for the workload, 4.70 to 4.72 mW, which
    is above the 2.0 and 3.0 mW of the peak load):
 
@@ -498,9 +498,9 @@ measured from ideal sources at the bump sites.
         - 0.59 points
       * - ``ifu``
         - VSS
-        - 1.54% (10.7 mV)
+        - 1.56% (10.9 mV)
         - 1.8%
-        - 0.26 points
+        - 0.24 points
       * - ``ifu``
         - VDD_PRED
         - 0.05% (0.4 mV)
@@ -518,7 +518,7 @@ measured from ideal sources at the bump sites.
         - 0.21 points
 
    Adding both levels, the chip has 1.19 points of the 2.4% left on VDD,
-   0.47 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
+   0.45 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
    (each register file 2.0 or 3.0 mW above its Liberty figure) and is kept
    as built.
 
@@ -584,42 +584,50 @@ Known limits
   model that pass through a macro, is an estimate.
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
-* The margins left at sign-off are small: at the top +10.9 ps of setup at
-  SS and +7.1 ps of hold at FF, in the partition +3.6 ps of setup and
-  +12.9 ps of hold (run 28). The top's hold margin is on a register's path
-  to a loop-buffer register file's read address, after threshold-voltage
-  steps on the worst hold paths of the routed top. They hold only with the port
-  budgets above.
+* The margins left at sign-off are small: at the top +9.6 ps of setup at
+  SS and +8.0 ps of hold at FF, in the partition +3.6 ps of setup and
+  +12.9 ps of hold (run 29). The top's setup margin is on the cache's
+  response data into a loop-buffer register file, and its hold margin on a
+  scan path between two registers, after threshold-voltage steps on the
+  worst hold paths of the routed top. They hold only with the port budgets
+  above.
+* A request that ``ic_req_ready`` holds through a whole BIST run is
+  accepted after the run, and fetch then goes on from it without a
+  redirect, where the IFU interface says that the front end is idle after a
+  run. To avoid it, the cache must accept a waiting request before the run
+  ends.
 * Hold out of the partition is proven by flat timing of both levels
   (scripts/flat_timing.sh), not by the top's sign-off, which reads the
-  partition through one-arc views that are up to 239 ps optimistic for hold.
+  partition through one-arc views that are up to 237 ps optimistic for hold.
 * Slew at the block's output ports and the partition's input pins is at
-  most 284.2 ps at SS (88.8% of 0.32 ns, ``u_predictor/restore_history[8]``)
-  and 159.0 ps at FF in sign-off's extraction, with the outputs loaded by
-  10 fF (run 28). The highest output port is ``scan_out[7]`` at 235.8 ps at
-  SS. A load above 10 fF at a port raises its slew.
+  most 286.6 ps at SS (89.6% of 0.32 ns, at the output port
+  ``scan_out[0]``) and 172.4 ps at FF in sign-off's extraction, with the
+  outputs loaded by 10 fF (run 29). A load above 10 fF at a port raises its
+  slew.
 * The Liberty views of ``ifu`` agree with flat timing of the routed block
-  (runs 27 and 28, ``func_pred_on`` at SS and FF, each port's worst path, view minus
+  (run 29, ``func_pred_on`` at SS and FF, each port's worst path, view minus
   flat) as follows: output setup is nowhere optimistic (at most 0.0 ps at
-  SS, +0.1 ps at FF); output hold is at most +4.5 ps at SS and +3.7 ps at
-  FF but for one port; input setup is at most +4.5 ps; input hold is at
-  most +3.0 ps (p99) but for two ports. The arcs over 5 ps, and their
-  causes:
+  SS, +0.1 ps at FF); output hold is within 5 ps at SS (p99 +4.8 ps) and at
+  most +2.5 ps at FF but for one port; input setup is at most +4.5 ps;
+  input hold is at most +2.8 ps (p99) but for two ports. The arcs over
+  5 ps, and their causes:
 
-  - ``scan_out[6]``, hold, +24.1 ps at SS (+3.7 ps at FF). Its fastest
+  - ``scan_out[6]``, hold, +23.0 ps at SS (+2.5 ps at FF). Its fastest
     path starts inside the partition and leaves through the partition's
     ``scan_out[0]`` and the PRED_ISO clamp. The top's views are written
     with the partition's Liberty view, whose clock-to-output arcs come from
     the partition's slowest path.
-  - ``scan_in[6]`` and ``scan_in[7]``, hold, +7.1 and +5.6 ps at SS, +6.9
-    and +5.4 ps at FF. Both enter the partition's chains, so the view's arc
+  - ``scan_in[6]`` and ``scan_in[7]``, hold, +8.7 and +8.1 ps at SS, +7.0
+    and +6.7 ps at FF. Both enter the partition's chains, so the view's arc
     goes through the partition's Liberty view, which keeps one arc a pin.
-    It does not scale with the corner. In run 28 the top's netlist timed
+    It does not scale with the corner. In run 28 (not repeated on run 29's
+    layout) the top's netlist timed
     with the partition's Liberty view reads these two pins within 1.3 ps of
     flat timing (slow corner, the partition's ``scan_in[0]`` and
     ``scan_in[1]``), so the gap lies in the top's own view of the two arcs,
     not in the partition's. The view's hold table for ``scan_in[6]`` gives
-    105.2 ps at the port's 101 ps transition and the clock's 47.5 ps, by
+    105.2 ps in run 28 at the port's 101 ps transition and the clock's
+    47.5 ps, by
     linear interpolation between the measured 80 and 160 ps rows; the
     measured rows flatten with the transition, which suggests that the
     interpolation reads high, that is pessimistic, so the table's fill is

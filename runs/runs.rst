@@ -441,3 +441,25 @@ cells of both levels, taps and macros over the top's core.
      - 5,482 um2 top cells
      - 35,932 and 4,860 (synthesis)
      - top 8.1%, partition 15.7%
+   * - :doc:`29_rtl_repairs_release`
+     - ifu
+     - 6_1_fill, final stage's ECO script (setup ECO, leakage recovery, hold steps)
+     - +10.1
+     - 0
+     - +7.5
+     - 0
+     - n/a
+     - 5,464 um2 top cells
+     - 5 cells a threshold slower
+     - not measured
+   * - :doc:`29_rtl_repairs_release`
+     - both
+     - 6_final, release 1.4 with the five RTL repairs, whole sign-off
+     - +9.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,464 um2 top cells
+     - 35,850 and 4,860 (synthesis)
+     - top 8.1%, partition 15.7%

@@ -10,27 +10,26 @@ files (gshare table and a two-way BTB).
 
 ![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 28 with its power grid and wiring
-hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`);
-it is the same drawing as run 27's, since the two differ only in the
-threshold voltage of 16 cells.
+The picture is the routed top of run 29 with its power grid and wiring
+hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
 The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
 with its gshare and BTB register files, and the loop buffer's tag and data
 register files stand along the north edge. Each cell is coloured by the
 unit whose registers it feeds, so the borders between units are
-approximate. The prefetch queue lies below the loop buffer, the boundary
-tree in the middle, and the aligner and slot router toward the issue ports
-on the south edge, with fetch control west of them below the partition.
+approximate. The prefetch queue lies below the loop buffer and across the
+middle, the boundary tree below it, and the aligner and slot router in the
+east and south-east toward the issue ports, with fetch control east of the
+partition and along the south-west below it.
 
-**Status: release 1.3, signed off, with one recovery target open.** Both
-levels give SIGNOFF PASS in one uninterrupted `make signoff` from a fresh
-clone (run 28): the partition `ifu_predictor` with 27 checks passed and the
-top `ifu` with 29. `signoff run --release` gives SIGNOFF PASS at both levels
-on the same build, and every one of the project's own checks passes on run
-28's final netlists and layout. One target of the power and area recovery
-is missed and stands as the project's own row in `signoff/pending`:
-standard-cell power is 9.9% under release 1.2 instead of 10%. The top's
-hold at FF is +7.1 ps, over the 5 ps to keep.
+**Status: release 1.4, signed off, with one recovery target open.** Both
+levels give SIGNOFF PASS on the build of run 29, a `make signoff` from a
+fresh clone whose sign-off runs were repeated once runs/signoff.csv held
+its figures: the partition `ifu_predictor` with 27 checks passed and the
+top `ifu` with 29. Every one of the project's own checks passes on run 29's
+final netlists and layout. Release 1.4 repairs five functional faults of 1.3 and is laid out
+anew. One target of the power and area recovery of 1.3 is still missed and
+stands as the project's own row in `signoff/pending`: standard-cell power
+is 9.5% under release 1.2 instead of 10%.
 
 Sign-off counts each register file at the power that its Liberty view gives
 for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (`make
@@ -41,27 +40,47 @@ added 2.0 or 3.0 mW to each macro's Liberty figure (64 mW for the nine);
 the grid, bump map, M9 assignment and loop-buffer channel straps built for
 that load are kept as built.
 
-**RTL freeze:** the RTL is frozen at commit 0cfad85, the last commit that
-changed rtl/. Later changes are to the flow, the testbench and the checks.
-The testbench equals its locked copy of release 1.2.
+## Release 1.4
 
-## Release 1.3
-
-Release 1.3 is the design of commit 8fcc59d. `make signoff` ran in a
-fresh clone of it with an empty build folder (run 28), from 04:54 to 07:42
-without a stop. The verdicts:
+Release 1.4 is the design of commit 4245c57 (RTL, constraints and flow).
+Run 29 is `make signoff` in a fresh clone with an empty build folder,
+started at e17bd42 and brought to 4245c57 before the top's synthesis and to
+22a778c (testbench, documents and the status crossing check) before any
+sign-off step. Its sign-off runs passed every check but `record`, whose
+figures were still run 28's, and `make signoff` ended with status 1 for
+that alone. With runs/signoff.csv written from run 29 (commit 927fac9),
+both sign-off runs were repeated on the same build, and then
+`signoff run signoff/<level>.toml --release`. Both pairs gave:
 
     SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-and `signoff run signoff/<level>.toml --release` on the same build gives the
-same two lines. (`lock` reads not applicable in a clone that has no locked
-copy beside it; the lock check of this checkout passes.) Every one of the
-project's own checks passed on run 28's final netlists and layout: IR feed
-points, four-state, isolation, scan shift, SLVT share, bump map,
-utilization, UPF, flat timing, idle power, register-file load and port slew.
+(`lock` reads not applicable in a clone that has no
+locked copy beside it; the lock check of this checkout passes.)
 
-What 1.3 changes against 1.2:
+It repairs five faults of 1.3, each with a test that fails on 1.3:
+
+* a redirect that replaces a pending one keeps the loop setup that the
+  earlier one carried, with the later redirect's count;
+* a BIST start hides the engine's earlier done and fail bits until the
+  started run's status has crossed, so a poll never takes an earlier run's
+  result;
+* BIST status crosses into `ring_clk` as one held word under a request and
+  acknowledge handshake, so every read is a word that the engines showed at
+  one `clk` edge (the test of this is the status crossing check, since a
+  zero-delay bench moves the old synchronizers' bits together);
+* an error response gives its block's requested flag back, so a retry in a
+  loop goes to the cache instead of reading the unwritten line again;
+* the predictor's reset makes a PC held at the request cap look up again.
+
+The IFU interface states the repaired rules and corrects three false
+statements and seventeen unstated outcomes. Run record 29 (RTL repairs,
+release 1.4) has the tests' failures on 1.3, the layout and the figures.
+
+## Flow of release 1.3
+
+Release 1.4 keeps the flow of release 1.3 (commit 8fcc59d, run 28), which
+changed it against 1.2 as follows:
 
 * the top's clock tree has BUFx6f leaves and BUFx12f at the root and branch
   points, where the tree builder had used BUFx24 for all 559 buffers;
@@ -109,13 +128,13 @@ of 1.3 without the hold steps, differs from run 28 only in the top's hold
 | Static IR, partition VDD_PRED, VSS | 0.38%, 0.39% | 0.38%, 0.39% |
 
 One of the recovery targets is missed and stands in signoff/pending:
-standard-cell power is 9.9% under run 26, against 10% (16.464 mW against
-16.4 mW, after three attempts). What is left is mostly the flops' clock
-pins, the clock wires and the placement repair buffers; more clock gating
-would need an RTL change, which the freeze rules out without a report that
-asks for it. The hold margin was met
-at the second attempt: the tree stage's 11 ps margin left +3.1 ps (run 27),
-and the hold steps on the routed top give +7.1 ps (run 28).
+standard-cell power was 9.9% under run 26 in run 28 (16.464 mW), after
+three attempts, and is 9.5% under in run 29 (16.536 mW), against 10%
+(16.4 mW). What is left is mostly the flops' clock pins, the clock wires
+and the placement repair buffers; more clock gating would need RTL changes
+beyond the repairs of 1.4. The hold margin was met at the second attempt:
+the tree stage's 11 ps margin left +3.1 ps (run 27), and the hold steps on
+the routed top give +7.1 ps (run 28) and +8.0 ps (run 29).
 
 
 ## Targets
@@ -126,30 +145,30 @@ their typical-only Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 28, bench |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 28, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 20 of 20 | run 28 |
-| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 28 |
-| Line and branch coverage | 90% | top 772 of 772 and 285 of 285; partition 107 of 107 and 73 of 73 | run 28 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +10.9 ps (after the setup ECO; -43.2 ps before it) | run 28 |
-| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +7.1 ps (after the hold steps; +3.1 ps before them) | run 28 |
-| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 28 |
-| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 284.2 ps (88.8%) at SS, `u_predictor/restore_history[8]`; 159.0 ps at FF | run 28, own script |
-| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 28 |
-| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 28, own script |
-| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 2.9 ps in runs 27 and 28 |
-| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold +4.5 ps at SS but for scan_out[6] (+24.1); inputs +4.5 ps setup at SS, hold +7.1 ps at scan_in[6] and +5.6 ps at scan_in[7] (causes in IFU integration, Known limits) | run 28, own script |
-| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.1% (final, after the leakage recovery) | run 28, own script |
-| Idle standard-cell power | at most 15% of full load | 12.88% (2.12 of 16.46 mW) | run 28, own script |
-| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.464 mW, 9.9% under run 26 (pending) | runs 27 and 28, own script |
-| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,481.7 um2 | run 28 |
-| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +11 ps at SS, hold +7 ps at FF | run 28, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 28, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 28, own script |
-| Scan shift through every chain | every bit | passes, eight chains, 6,360 flops | run 28, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 28, own script |
-| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 28, own script |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,932 and 4,860 | run 28 |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 29, bench |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 29, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 29 of 30, 19 of 20 (the survivors in run record 29, RTL repairs, release 1.4, section Open) | run 29 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 29 |
+| Line and branch coverage | 90% | top 799 of 799 and 302 of 302; partition 107 of 107 and 73 of 73 | run 29 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +9.6 ps (after the setup ECO; -46.7 ps before it) | run 29 |
+| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +8.0 ps (after the hold steps; -1.8 ps before them) | run 29 |
+| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and 0.24 ns at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 29 |
+| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 286.6 ps (89.6%) at SS, `scan_out[0]`; 172.4 ps at FF | run 29, own script |
+| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.56% (0.24), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 29 |
+| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 29, own script |
+| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 4.7 ps in run 29 |
+| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold within 5 ps at SS but for scan_out[6] (+23.0); inputs +4.5 ps setup at SS, hold +8.7 ps at scan_in[6] and +8.1 ps at scan_in[7] (causes in IFU integration, Known limits) | run 29, own script |
+| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.0% (final, after the leakage recovery) | run 29, own script |
+| Idle standard-cell power | at most 15% of full load | 12.80% (2.12 of 16.54 mW) | run 29, own script |
+| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.536 mW, 9.5% under run 26 (pending; 16.464 mW in run 28) | run 29, own script |
+| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,464.3 um2 | run 29 |
+| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +8 ps at SS, hold +8 ps at FF | run 29, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 29, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 29, own script |
+| Scan shift through every chain | every bit | passes, eight chains, 6,358 flops | run 29, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 29, own script |
+| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 29, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,850 and 4,860 | run 29 |
 
 ## Using it
 
@@ -162,8 +181,9 @@ Test command (what CI runs):
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, builds
-the partition through its clock tree and views and the top through
+It runs sign-off's lock, design, bench, coverage and mutant checks and the
+BIST status crossing check (`make check-status-crossing`), builds the
+partition through its clock tree and views and the top through
 placement, runs `signoff run --early` on both placed databases and the
 project's floorplan checker at both levels, and ends with a line of passed
 and failed steps.
@@ -180,6 +200,7 @@ Other targets:
     make final LEVEL=ifu               # both levels to GDS
     make handoff                       # GDS, LEF, min and max Liberty a corner, netlist, SPEF, SDC, UPF, bumps
     make signoff                       # all of the above, both sign-off runs and the own checks
+    make check-status-crossing         # BIST status crossing on RTL with jittered synchronizers, in seconds
     make check-scan-shift              # and the other check-* targets in flow/checks.mk
     make report-breakdown              # power by class and hold cells by path, after the idle power and flat timing checks
 
@@ -214,6 +235,7 @@ Results go to `build/`, which is not committed.
 | --- | --- |
 | rtl/ | SystemVerilog, one module a file; `ifu.sv` is the top |
 | tb/ | the self-checking testbench, its reference model and the register-file models |
+| tests/ | testbenches of the project's own checks (four-state, isolation, idle power, scan shift, BIST status crossing) |
 | constraints/ | SDC for each level, with the mode taken from `SIGNOFF_MODE` |
 | flow/ | ORFS configuration and the project's floorplan, pin, power-grid, scan and clock-tree scripts |
 | signoff/ | sign-off configurations, the locked limits, the IR feed points (generated by scripts/ir_sources.tcl) and, while an item is open, the pending list |
