@@ -190,5 +190,5 @@ Open
   crossing check. The status crossing check models late synchronizers for
   the ring node and the engines alone.
 * The project's duplicate finder lists repeated runs of lines inside the
-  new test code (the ring cases in tb/ifu_tb.sv, and the access tasks of
-  tests/status_crossing_tb.sv). They stay as they ran in run 29.
+  new test code (the replaced-setup and dropped-setup cases in
+  tb/ifu_tb.sv, and parts of tests/status_crossing_tb.sv). They stay as they ran in run 29.
