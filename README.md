@@ -26,8 +26,8 @@ levels give SIGNOFF PASS on the build of run 29, a `make signoff` from a
 fresh clone whose sign-off runs were repeated once runs/signoff.csv held
 its figures: the partition `ifu_predictor` with 27 checks passed and the
 top `ifu` with 29. Every one of the project's own checks passes on run 29's
-final netlists and layout. Release 1.4 repairs five functional faults of 1.3 and is laid out
-anew. One target of the power and area recovery of 1.3 is still missed and
+final netlists and layout. Release 1.4 repairs five functional faults of
+1.3 and is laid out anew. One target of the power and area recovery of 1.3 is still missed and
 stands as the project's own row in `signoff/pending`: standard-cell power
 is 9.5% under release 1.2 instead of 10%.
 
@@ -55,8 +55,8 @@ both sign-off runs were repeated on the same build, and then
     SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-(`lock` reads not applicable in a clone that has no
-locked copy beside it; the lock check of this checkout passes.)
+(`lock` reads not applicable in a clone that has no locked copy beside it;
+the lock check of this checkout passes.)
 
 It repairs five faults of 1.3, each with a test that fails on 1.3:
 
