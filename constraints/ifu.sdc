@@ -31,10 +31,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
 # Hold across the crossing is meaningless, as above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The BIST status word is held on the clk side while the ring side takes it,
-# two ring_clk edges after its acknowledge toggles, and the acknowledge ends
-# on a two-flop synchronizer. The bound keeps the word settled long before
-# that edge.
+# The BIST status word changes only at the clk edge that toggles its
+# acknowledge, or while the clk side sees ring_rst_n, when the ring side takes
+# no word. The ring side takes it, also into a read's answer, two ring_clk
+# edges after the acknowledge toggles, through a two-flop synchronizer, and no
+# earlier than a ring_clk cycle after ring_rst_n ends, which the clk side sees
+# within three clk edges. The bound keeps the word settled long before that
+# edge.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
 # Hold across the crossing is meaningless, as above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

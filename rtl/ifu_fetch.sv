@@ -443,7 +443,12 @@ module ifu_fetch
 
   // PC and request registers
   // No new fetch is offered from the edge at which a BIST starts, and one
-  // already offered waits for its ready.
+  // already offered waits for its ready. pc_drop_q records that a flush
+  // dropped the offered fetch. A redirect flush leaves its redirect pending
+  // until the fetch advances, so a dropped fetch that advances without a
+  // redirect is one that a BIST stopped, and it has no successor: the front
+  // end is idle until the next redirect, also when the fetch waited through
+  // the whole run.
   logic pc_valid_next;
   logic pc_buffer_next;
   logic waiting;
@@ -452,7 +457,7 @@ module ifu_fetch
 
   always_comb begin
     if (advance) begin
-      pc_valid_next = sel_redirect | (pc_valid_q & ~bist_active_q);
+      pc_valid_next = sel_redirect | (pc_valid_q & ~bist_active_q & ~pc_drop_q);
       pc_buffer_next = next_buffer;
     end else begin
       pc_valid_next = pc_valid_q & ~(bist_active_q & ~req_valid_q);

@@ -5,7 +5,9 @@
 // request and acknowledge handshake: the clk side copies the engines' status
 // into a held register when a request arrives, and the ring side takes that
 // register only once the acknowledge has crossed back, so every word read is
-// one that the engines showed at one clk edge.
+// one that the engines showed at one clk edge. While ring_rst_n holds the
+// ring side, which then takes no word, the clk side sees the reset through a
+// synchronizer and refreshes the held word at every edge.
 module ifu_ring (
   input  logic        ring_clk,
   input  logic        ring_reset,
@@ -147,40 +149,60 @@ module ifu_ring (
   assign pred_bist_start = start_q[1];
 
   // status word, clk side
-  // start_seen_q follows the synchronized start bits one edge behind
-  // start_previous_q, so it is set in the same cycles as the engine that the
-  // rising bit started. The held word changes only when a request arrives,
-  // at the same edge as the acknowledge, and is registered first, so the
-  // crossing never samples the isolation clamps directly. Its start_seen bits
-  // reset to ones, as start_previous_q does, because no run follows a start
-  // bit that a reset cut.
+  // start_seen_q records that an engine took a start. It is set at the edge
+  // at which the engine takes the start pulse, so in the same cycles as the
+  // run's busy, and it is cleared only by a load of the held word while the
+  // synchronized start bit reads 0, so a start bit written back to 0 at once
+  // still shows in the word that the ring side requests after its write.
+  // The held word is registered first, so the crossing never samples the
+  // isolation clamps directly. It is loaded when a request arrives, at the
+  // same edge as the acknowledge, and also under rst_n, where it takes the
+  // reset status, whose start_seen bits are ones, as start_previous_q resets
+  // to ones, because no run follows a start bit that a reset cut. While the
+  // ring side is seen in ring_rst_n, it takes no word and the held word is
+  // loaded at every edge, which also makes it known from power-up, when both
+  // resets are asserted.
   logic [1:0]  start_seen_q;
   logic [16:0] status_q;
   logic        status_request_q;
   logic        status_request;
   logic        status_ack_q;
+  logic        ring_reset_seen;
+  logic        status_load;
 
   ifu_sync #(
-    .WIDTH (1)
+    .WIDTH (2)
   ) u_request_sync (
     .clk (clk),
-    .d   (status_request_q),
-    .q   (status_request)
+    .d   ({ring_reset, status_request_q}),
+    .q   ({ring_reset_seen, status_request})
   );
 
-  // Under rst_n the held word is the reset status and the acknowledge keeps
-  // answering, so a run that the reset cut stops reading busy.
+  assign status_load = (status_request != status_ack_q) | ring_reset_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       start_seen_q <= 2'b11;
-      status_q <= {2'b11, 15'd0};
-      status_ack_q <= status_request;
     end else begin
-      start_seen_q <= start_previous_q;
-      if (status_request != status_ack_q) begin
+      for (int e = 0; e < 2; e++) begin
+        if (start_q[e]) begin
+          start_seen_q[e] <= 1'b1;
+        end else if (status_load && !start_previous_q[e]) begin
+          start_seen_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The acknowledge answers each request, under rst_n too.
+  always_ff @(posedge clk) begin
+    status_ack_q <= status_request;
+    if (status_load) begin
+      if (reset) begin
+        status_q <= {2'b11, 15'd0};
+      end else begin
         status_q <= {start_seen_q, pred_bist_fail_map, top_bist_fail_map, pred_bist_fail, pred_bist_done,
                      pred_bist_busy, top_bist_fail, top_bist_done, top_bist_busy};
-        status_ack_q <= status_request;
       end
     end
   end
@@ -191,12 +213,13 @@ module ifu_ring (
   // fail and failing-macro bits until a word shows the started run: one
   // requested after the write (start_armed_q) whose start_seen bit is set.
   // A poll therefore never takes an earlier run's result for this one.
-  // ring_rst_n holds the requests, and a start may already be on its way to
-  // clk, so after the reset both engines' results stay hidden until a word
-  // requested after it has crossed.
+  // ring_rst_n holds the requests and takes no word, and a start may already
+  // be on its way to clk, so after the reset both engines' results stay
+  // hidden until a word requested after it has crossed.
   logic        status_ack;
   logic        status_take;
   logic [14:0] status_word_q;
+  logic [14:0] status_word;
   logic [1:0]  start_wait_q;
   logic [1:0]  start_armed_q;
   logic [1:0]  start_pending_q;
@@ -209,13 +232,17 @@ module ifu_ring (
     .q   (status_ack)
   );
 
-  assign status_take = (status_ack == status_request_q);
+  assign status_take = (status_ack == status_request_q) & ~ring_reset;
 
   always_ff @(posedge ring_clk) begin
     if (status_take) begin
       status_word_q <= status_q[14:0];
     end
   end
+
+  // A read at the edge that takes a word answers with that word, so the first
+  // read after power-up, at the edge of the first take, is known as well.
+  assign status_word = status_take ? status_q[14:0] : status_word_q;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -243,11 +270,11 @@ module ifu_ring (
     end
   end
 
-  assign bist_status[14:11] = status_word_q[14:11] & {4{~start_wait_q[1]}};
-  assign bist_status[10:6] = status_word_q[10:6] & {5{~start_wait_q[0]}};
-  assign bist_status[5:4] = status_word_q[5:4] & {2{~start_wait_q[1]}};
-  assign bist_status[3] = status_word_q[3];
-  assign bist_status[2:1] = status_word_q[2:1] & {2{~start_wait_q[0]}};
-  assign bist_status[0] = status_word_q[0];
+  assign bist_status[14:11] = status_word[14:11] & {4{~start_wait_q[1]}};
+  assign bist_status[10:6] = status_word[10:6] & {5{~start_wait_q[0]}};
+  assign bist_status[5:4] = status_word[5:4] & {2{~start_wait_q[1]}};
+  assign bist_status[3] = status_word[3];
+  assign bist_status[2:1] = status_word[2:1] & {2{~start_wait_q[0]}};
+  assign bist_status[0] = status_word[0];
 
 endmodule

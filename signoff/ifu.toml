@@ -66,13 +66,13 @@ reason = "write data above bit 3 has no register field to land in: CTRL uses bit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_request_q", "u_ring.status_ack_q"]
-reason = "CTRL and BIST_CTRL bits reach clk through two-stage synchronizers, each bit a level of its own that holds for many clk cycles; the BIST status request and acknowledge are one-bit toggles, each through a two-stage synchronizer"
+from = ["u_ring.bist_ctrl_q", "u_ring.ctrl_q", "u_ring.status_request_q", "u_ring.status_ack_q", "u_ring_reset_sync.reset_out"]
+reason = "CTRL and BIST_CTRL bits reach clk through two-stage synchronizers, each bit a level of its own that holds for many clk cycles; the BIST status request and acknowledge are one-bit toggles, each through a two-stage synchronizer; the synchronized ring reset reaches clk as a level through a two-stage synchronizer, only to let the held status word be loaded while the ring side takes none"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.status_q"]
-reason = "the held BIST status word changes only at the clk edge that toggles the acknowledge, and the ring side takes it only after the acknowledge has crossed its two-stage synchronizer, so every bit is settled when it is sampled"
+reason = "the held BIST status word changes only at the clk edge that toggles the acknowledge, under rst_n too, or while the clk side sees ring_rst_n through a two-stage synchronizer; the ring side takes it, into its word register, its start masks or a read's answer, only after the acknowledge has crossed its two-stage synchronizer and never under ring_rst_n, and its first take after ring_rst_n comes a ring_clk cycle after the reset ends, when the clk side has stopped loading, so every bit is settled when it is sampled"
 
 # resets from random register contents; random initialisation is a run-time option
 [[extra_bench]]
