@@ -381,7 +381,7 @@ BIST
 Each level has a March C- engine for its own register files, five at the
 top and four in the partition. An engine starts when its bit in BIST_CTRL
 changes from 0 to 1, and the bit must be written back to 0 before the next
-run.
+run. It may be written back at once, and the run's result still shows.
 
 1. Write BIST_CTRL 0x01 for the top, 0x02 for the predictor or 0x03 for
    both. The predictor's status is visible only with PRED_STATUS_ISO clear.
@@ -591,11 +591,6 @@ Known limits
   scan path between two registers, after threshold-voltage steps on the
   worst hold paths of the routed top. They hold only with the port budgets
   above.
-* A request that ``ic_req_ready`` holds through a whole BIST run is
-  accepted after the run, and fetch then goes on from it without a
-  redirect, where the IFU interface says that the front end is idle after a
-  run. To avoid it, the cache must accept a waiting request before the run
-  ends.
 * Hold out of the partition is proven by flat timing of both levels
   (scripts/flat_timing.sh), not by the top's sign-off, which reads the
   partition through one-arc views that are up to 237 ps optimistic for hold.

@@ -634,7 +634,7 @@ first response.
    * - 0x0C
      - BIST_STATUS
      - RO
-     - 0x00000000 after ``rst_n``
+     - 0x00000000 after ``rst_n``, within the status latency
      - Bit 0 TOP_BUSY, bit 1 TOP_DONE, bit 2 TOP_FAIL, bit 3 PRED_BUSY, bit 4 PRED_DONE, bit 5 PRED_FAIL, bits 10:6 failing top macros (loop data 0 to 3, tags 4), bits 14:11 failing predictor macros (gshare 0 and 1, BTB way 0 and 1).
 
 CTRL and BIST_CTRL reach the ``clk`` domain through two-stage synchronizers,
@@ -642,11 +642,13 @@ so a change is seen within three ``clk`` edges.
 
 BIST status comes back as a whole word. Every BIST_STATUS read shows a word
 that the engines showed at one ``clk`` edge, and outside ``ring_rst_n`` a
-change of the engines' status is read by an access sampled at the ninth
-``ring_clk`` edge after it, or earlier. From the ``ring_clk`` edge that writes
-a start bit from 0 to 1, that engine's done, fail and failing-macro bits read
-0 until a word from the started run has crossed, so a poll never sees an
-earlier run's result. Busy follows the crossed word, so it can still read 0
+change of the engines' status, the one that ``rst_n`` makes included, is read
+by an access sampled at the ninth ``ring_clk`` edge after it, or earlier.
+From the ``ring_clk`` edge that writes a start bit from 0 to 1, that engine's
+done, fail and failing-macro bits read 0 until a word from the started run
+has crossed, so a poll never sees an earlier run's result. The started run's
+result shows whenever the start bit is written back to 0, in the next
+``ring_clk`` cycle too. Busy follows the crossed word, so it can still read 0
 for a few cycles after the write. After ``ring_rst_n``, the done, fail and
 failing-macro bits of both engines read 0 until a word requested after the
 reset has crossed, which an access sampled at the ninth ``ring_clk`` edge after
@@ -681,7 +683,9 @@ flight are accepted and dropped, a pending redirect is dropped, and redirects,
 updates and loop setups are ignored. A run that stops fetch clears the loop
 buffer's flags, and a request waiting at its start does not count as requested.
 When the engine finishes, the front end is idle until the next redirect.
-Starting a BIST while fetching has this effect in mid-traffic.
+A request still waiting for ``ic_req_ready`` then is accepted and its
+response dropped, and no request follows it. Starting a BIST while fetching
+has this effect in mid-traffic.
 
 Predictor power
 ===============
