@@ -13,7 +13,7 @@ The register files are the project's own models in ``tb/models``, so the same
 bench runs on RTL and on netlists.
 
 This page covers the reset cases, the loop-buffer latency and the cases of
-the five repaired behaviours in detail. The other runs are listed so that the
+the repaired behaviours in detail. The other runs are listed so that the
 tables can name them.
 
 Runs
@@ -46,7 +46,8 @@ Runs
      - Stale BTB entries that cut bundles in the wrong place
    * - ``+test=ring``
      - Register map, back-to-back accesses, BIST alone, together and while fetching, each engine started
-       again over an earlier result
+       again over an earlier result, start bits written back to 0 at once, a request held through a whole
+       run
    * - ``+test=errors``
      - Illegal lengths, oversize bundles, two ops for one slot and cache errors, in traffic
    * - ``+test=cold +order=together +verilator+rand+reset+2``
@@ -160,8 +161,9 @@ after the reset are passed over until done shows.
    * - ``rst_n`` in each cycle of a ring write crossing into ``clk``
      - ``resets``
      - A BIST start with ``rst_n`` asserted in each of the 14 ``clk`` cycles
-       after the sampling ring edge. The engine never runs after the reset and
-       BIST_STATUS reads idle.
+       after the sampling ring edge. BIST_STATUS, read at the ninth
+       ``ring_clk`` edge after the first ``clk`` edge of the reset, shows no
+       busy, done or fail bit, and the engine never runs after the reset.
      - Pass
    * - A BIST start written while ``rst_n`` is low
      - ``resets``
@@ -192,7 +194,7 @@ after the reset are passed over until done shows.
 
 The results are from the runs listed under Runs, built with Verilator 5.046
 the way sign-off builds the bench, on the current RTL. The ``resets`` run
-takes 85,607 ``clk`` cycles and 1.7 s, and each cold run about 2,700 cycles.
+takes 86,116 ``clk`` cycles and 1.7 s, and each cold run about 2,700 cycles.
 
 Loop-buffer latency
 ===================
@@ -367,7 +369,17 @@ check-status-crossing``), which runs the ring node and both engines with
 synchronizers that resolve a changing bit at random one edge late. It fails on
 every run with the ring node of 6041163 (``done without the run's final fail
 bits``, ``done from the previous run after the start write``) and passes on
-the repaired one. The
+the repaired one. The check also runs both engines together, writes a
+start bit back to 0 in the next ``ring_clk`` cycle or a few cycles later in a
+third of its runs and asks for each started engine's done by the ninth
+``ring_clk`` edge, sweeps 200 ``rst_n`` offsets against the status handshake
+while checking that no ``ring_clk`` edge takes the held word within 1,176 ps
+of a change, and checks in Icarus that the held word, the taken word and every
+BIST_STATUS read are known from the first accepted access after power-up. On
+the ring node of 4245c57, 59 of its 60 runs fail (``TOP_DONE of the finished
+run not read by the ninth ring_clk edge after it rose``, and a take 6 ps after
+an ``rst_n`` change of the held word). The power-up part passes on 4245c57
+too. The
 ``fakeregfile_64x64`` model has no upset hook, so the case covers the
 predictor's engine only.
 
@@ -388,6 +400,66 @@ loop start register loads from a pending setup before its redirect is taken
 (``loop-back from ffc12ad2 to ffc12b2a``). The copies are not part of the
 repository.
 
+Two more cases check the rules for a start bit that is written back to 0 at
+once and for a request that waits through a whole run (IFU interface, sections
+Ring node and BIST). Both sit at the end of the ``ring`` run, with fetch
+stopped between cases and the predictor's status visible (PRED_STATUS_ISO
+clear). The last column gives the first error on the RTL of release 4245c57,
+which has both faults.
+
+.. list-table:: Cases of the repairs after 4245c57
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Stimulus and checks
+     - First error on 4245c57
+   * - Start bit cleared at once
+     - ``ring``
+     - BIST_CTRL is written 0x01, 0x02 or 0x03 and 0x00 in the next
+       ``ring_clk`` cycle, and BIST_STATUS is read in every ring cycle after
+       that. Each started engine's done must be read by the ninth
+       ``ring_clk`` edge after the latest end that the run limit allows
+       (three ``clk`` edges for the start, then 1,500 or 2,800 cycles), which
+       is edge 185 after the start write for the top and 338 for the
+       predictor. Every read is judged as for a BIST started over an earlier
+       result, the top engine's done must also be read by the ninth
+       ``ring_clk`` edge after the engine shows it, and a read after done
+       must show the run's fail and map bits. One
+       predictor run has a bad read of BTB way 0 at its last read, so it must
+       end with PRED_FAIL and bit 13.
+     - ``BIST_STATUS 0010: top busy fell before done``, then ``no done read
+       for the top engine's run by ring_clk edge 185 after BIST_CTRL 1 was
+       written back to 0 in the next ring cycle``
+   * - Request held through a whole run
+     - ``ring``
+     - A redirect goes to block s, the cache accepts s and s + 1, and
+       ``ic_req_ready`` then stays low, so s + 2 waits. A BIST of the top, the
+       predictor or both is started and polled to done, and BIST_CTRL is
+       written 0x00. Ready returns ten cycles later and stays high, and
+       execute sends nothing. Exactly one request (s + 2) must be accepted,
+       its response accepted and dropped with no bundle, and no other request
+       may follow for at least 100 cycles. The redirect that starts the next
+       case, or a last one, must be followed by requests and bundles, which
+       the model checks.
+     - The model's ``request for block 36d8bb8 while the front end should
+       be idle``, then ``requests for 36d8bb7 36d8bb8 ... in the 110 cycles
+       after ic_req_ready returned, expected only block 36d8bb7``
+
+Whether the ring node of 4245c57 lost a start bit cleared at once depended on
+where the write fell in the round of the status handshake, which takes a word
+at every third ``ring_clk`` edge in zero-delay simulation. The case therefore
+places the start write of each code at three consecutive edges, counted from
+the ring reset. On 4245c57 it failed at two of the three for every code, six
+starts in all. On the current RTL the top engine's done was first read 79 to
+81 ``ring_clk`` edges after the start write and the predictor's 154 to 156. On
+4245c57 the held request case requested 19 blocks in the 110 cycles and issued
+bundles from block s + 3, because the bench's cache answers within four edges
+and so frees the request cap.
+
+The bench builds the IFU at its default QUEUE_DEPTH of 6 and overrides no
+parameter, so the held request case runs at that depth only.
+
 Changed checks
 --------------
 
@@ -399,6 +471,16 @@ buffer before the response gives the flag back. It still gives FETCH_ERROR.
 Because a setup takes its count from ``ex_loop_count`` alone, the testbench
 drives the inverted count on ``ex_redirect_loop_count`` with every setup.
 
+The case that cuts a BIST start with ``rst_n`` (``resets``) read BIST_STATUS
+ten ``clk`` edges after the reset ended and expected busy, done and fail to
+read 0. The reset status now crosses like any other change of the engines'
+status, so BIST_STATUS shows it by the ninth ``ring_clk`` edge after the
+change and not at once. The case now waits until the read is sampled at the
+ninth ``ring_clk`` edge after the first ``clk`` edge of the reset, or later,
+and still expects no busy, done or fail bit from the cut start. With the old
+read, the current RTL gave ``BIST status 00000001 after rst_n cut a start at
+cycle 11`` and the same at cycle 13.
+
 Reference model
 ---------------
 
@@ -406,7 +488,10 @@ The model follows the repaired rules. A redirect that replaces a pending one
 keeps the earlier one's loop setup, with the later redirect's count. An error
 response to a request made in the loop clears that line's requested flag at
 the edge that accepts it, and an error response dropped by a flush leaves its
-line unwritten, so a buffer fetch of the line gives FETCH_ERROR.
+line unwritten, so a buffer fetch of the line gives FETCH_ERROR. A request
+that still waits for ``ic_req_ready`` when a BIST ends is accepted later and
+its response dropped, and the model counts any other request or any bundle
+before the next redirect as an error.
 
 The model sees neither the edge at which a fetch that follows a buffer fetch
 is chosen nor the edge at which a buffer fetch enters the ordered list, so it
@@ -473,12 +558,27 @@ start detector while the domain is still in reset. One a cycle later starts
 the engine. The interface does not state this, and the bench does not check
 it.
 
-A request that ``ic_req_ready`` holds through a whole BIST run is accepted
-after the run ends, and fetch then goes on from it without a redirect. The
-interface says that the front end is idle until the next redirect after a
-run. The RTL of 6041163 does the same. The dropped-setup case lets the held
-request go while the engine runs, and no check covers a request held past the
-end of a run.
+The ring node keeps its held status word from changing under ``rst_n``
+except at an edge that toggles the acknowledge, so that a ``ring_clk`` edge
+never takes the word within the crossing's maximum delay of a change. This is
+a timing hazard, and in a zero-delay simulation every change of the word is
+settled when it is taken, so no case at the ports can show it. The status
+crossing check covers it. The bench checks only its consequence, that the
+reset status is read by the ninth ``ring_clk`` edge after ``rst_n`` and not at
+once.
+
+The ring node keeps a record that an engine took its start until the held
+word is loaded with the start bit back at 0. In zero-delay simulation the load
+that the ring side checks for the started run is always the first one after
+the engine takes the start, so no bench case shows whether a later load while
+the start bit is still set keeps the record. A copy of the RTL that clears the
+record at any load passed every run, and the status crossing check too. At a
+100 MHz ``ring_clk`` the word requested at the write edge is loaded before the
+engine takes the start, and the next load is the one that the ring side
+checks, so the start bit term only matters for a faster ``ring_clk``. A copy
+whose record resets to 0 also passes both, because an engine that ``rst_n``
+reset shows no done or fail bit for the mask to hide. The copies are not part
+of the repository.
 
 The netlist runs of the sign-off command start from random and all-ones
 states as well. They were not run for this page.

@@ -442,6 +442,8 @@ package ifu_model;
 
     bit stale_pending;
     redirect_t pending_redirect;
+    bit waiting_request;
+    block_t waiting_block;
     longint last_step_edge;
     longint current_edge;
 
@@ -519,6 +521,7 @@ package ifu_model;
       blind_lines = 0;
       lines_unknown = 0;
       stale_pending = 0;
+      waiting_request = 0;
       last_step_edge = 0;
       lookup_unknown = 0;
       history_edges.delete();
@@ -586,8 +589,10 @@ package ifu_model;
       fill_lines[serial] = line;
     endfunction
 
-    // checking resumes after a stretch the model did not follow (BIST)
-    function void restart();
+    // Checking resumes after a stretch the model did not follow (BIST). A
+    // request that still waits for ic_req_ready when the run ends is accepted
+    // later and its response dropped, and fetch stays idle until a redirect.
+    function void restart(bit waiting = 0, block_t block = '0);
       records.delete();
       buffer_reads = 0;
       read_edges.delete();
@@ -598,6 +603,8 @@ package ifu_model;
       blind = 0;
       issue_blind = 0;
       stale_pending = 0;
+      waiting_request = waiting;
+      waiting_block = block;
       ras_dirty = 1;
       lines_unknown = 1;
       note_history(current_edge, 0);
@@ -1018,6 +1025,17 @@ package ifu_model;
       int guard;
       if (!active)
         return;
+      if (waiting_request) begin
+        if (block != waiting_block)
+          fail($sformatf("request for block %h after a BIST, expected only block %h, which waited through it",
+                         block, waiting_block));
+        waiting_request = 0;
+        if (stale_pending) begin
+          stale_pending = 0;
+          apply_redirect(pending_redirect, edge_number, 1);
+        end
+        return;
+      end
       if (stale_pending) begin
         // the request that was waiting at the flush edge: old path, then the redirect
         if (blind || !fetching || !walk_to_request(block, edge_number, 1)) begin
@@ -1139,7 +1157,7 @@ package ifu_model;
       issue_blind = 0;
       issue_pc = redirect.pc;
       issue_at_record = 0;
-      if (waiting && fetching) begin
+      if (waiting && (fetching || waiting_request)) begin
         // A redirect that replaces a pending one keeps the earlier one's loop
         // setup, with its own count.
         if (stale_pending && pending_redirect.loop_valid && !redirect.loop_valid) begin

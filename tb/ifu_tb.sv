@@ -2380,6 +2380,7 @@ module ifu_tb;
     // rst_n in each cycle of a BIST start crossing into clk
     for (int k = 0; k < 14; k++) begin
       bit [31:0] status;
+      longint ring_before;
       ring_write(REG_BIST_CTRL, 32'h0);
       exec_on = 0;
       model.active = 0;
@@ -2390,7 +2391,14 @@ module ifu_tb;
         @(posedge ring_clk);
       repeat (k) @(posedge clk);
       pulse_clk_reset(8);
-      wait_clk(10);
+      // The reset status crosses like any other change of the engines'
+      // status, so the read is sampled at the ninth ring_clk edge after the
+      // first clk edge of rst_n, or later.
+      ring_before = ring_edges_at_clk[(clk_release_edge - 7) % EDGE_HISTORY];
+      do begin
+        @(posedge ring_clk);
+        #(1ps);
+      end while (ring_edges < ring_before + 8);
       ring_read(REG_BIST_STATUS, status);
       if (status[2:0] != 3'b000)
         fail($sformatf("BIST status %h after rst_n cut a start at cycle %0d", status, k));
@@ -2961,9 +2969,182 @@ module ifu_tb;
     end
   endtask
 
+  // A start bit written back to 0 in the next ring cycle, with BIST_STATUS
+  // read back to back after it. Each started engine's done, with the run's
+  // fail bits, must be read by the ninth ring_clk edge after the latest end
+  // that the run limit allows, counting three clk edges for the start. The
+  // status handshake takes a word at every third ring_clk edge in zero-delay
+  // simulation, and a start cleared at once meets it differently at each, so
+  // round_edge places the write at one of the three, counted from the ring
+  // reset. With final_fault, BTB way 0 gives one bad read at the last read of
+  // the predictor's run, so that done and fail change at one edge.
+  task automatic cleared_start(bit top, bit pred, int round_edge, bit final_fault = 0);
+    bit [31:0] status;
+    bit [14:0] want;
+    bit [14:0] mask;
+    bit [1:0] started;
+    bit [1:0] busy_seen;
+    bit [1:0] done_seen;
+    longint write_edge;
+    longint deadline;
+    longint start_clk;
+    string names;
+    int write_id;
+    int limit;
+    int errors_then;
+    int first;
+    bit armed;
+    started = {pred, top};
+    want = '0;
+    want[1] = top;
+    want[4] = pred;
+    want[5] = pred && final_fault;
+    want[13] = pred && final_fault;
+    mask = {pred ? 4'hf : 4'h0, top ? 5'h1f : 5'h00, {3{pred}}, {3{top}}};
+    names = top ? (pred ? "both engines'" : "top engine's") : "predictor engine's";
+    limit = pred ? 2800 : 1500;
+    armed = 0;
+
+    status_log.delete();
+    status_log_edge.delete();
+    status_log_clk.delete();
+    bist_first_read = -1;
+    bist_last_read = -1;
+    do begin
+      @(posedge ring_clk);
+      #(1ps);
+    end while ((ring_edges + 1 - ring_release_edge) % 3 != round_edge);
+    write_edge = ring_edges + 1;
+    write_id = ring_next_id;
+    ring_pending.push_back('{write: 1, address: REG_BIST_CTRL, data: {30'h0, pred, top}, id: write_id,
+                             respond: 1});
+    ring_pending.push_back('{write: 1, address: REG_BIST_CTRL, data: 32'h0, id: write_id + 1, respond: 1});
+    ring_next_id += 2;
+    ring_stream_on(REG_BIST_STATUS);
+    start_clk = clk_edges;
+    deadline = write_edge + (longint'(3 + limit) * clk_half_ps + ring_half_ps - 1) / ring_half_ps + 8;
+
+    // judged up to the first error, then only watched for done
+    busy_seen = '0;
+    done_seen = '0;
+    first = 0;
+    errors_then = errors;
+    while ((done_seen & started) != started &&
+           !(status_log_edge.size() > 0 && status_log_edge[status_log_edge.size() - 1] >= deadline)) begin
+      @(posedge clk);
+      #(1ps);
+      if (final_fault && !armed && clk_edges >= start_clk + 775) begin
+        plant_read_upsets('{"g_btb[0]."}, 127, $urandom_range(63));
+        armed = 1;
+      end
+      if (errors == errors_then) begin
+        judge_restart(started, start_clk, want, first, busy_seen, done_seen);
+      end else begin
+        for (; first < status_log.size(); first++)
+          done_seen |= {status_log[first][4], status_log[first][1]};
+      end
+    end
+    ring_stream = 0;
+    wait_ring(3);
+    if (errors == errors_then)
+      judge_restart(started, start_clk, want, first, busy_seen, done_seen);
+    ring_result.delete(write_id);
+    ring_result.delete(write_id + 1);
+    if ((done_seen & started) != started) begin
+      fail($sformatf("no done read for the %s run by ring_clk edge %0d after BIST_CTRL %0d was written back to 0 in the next ring cycle: the start bit cleared at once hid the result, last BIST_STATUS %h",
+                     names, deadline - write_edge, {pred, top}, status_log[status_log.size() - 1]));
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        string engine;
+        engine = e ? "predictor" : "top";
+        if (started[e])
+          foreach (status_log[i])
+            if (status_log[i][e ? 4 : 1]) begin
+              $display("bist start %0d cleared at once: %s done read from ring_clk edge %0d after the write",
+                       {pred, top}, engine, status_log_edge[i] - write_edge);
+              break;
+            end
+      end
+      if (top)
+        check_status_latency(0, bist_last_read + 1);
+      ring_read(REG_BIST_STATUS, status);
+      if ((status[14:0] & mask) != want)
+        fail($sformatf("BIST_STATUS %h after a run whose start bit was cleared at once (BIST_CTRL %0d), expected %h",
+                       status, {pred, top}, want));
+    end
+    if (final_fault && (!armed || fakeregfile_128x64_hooks::upset_reads != 1))
+      fail($sformatf("%0d bad reads in the final element, expected 1",
+                     armed ? fakeregfile_128x64_hooks::upset_reads : 0));
+    if (pred)
+      model.clear_tables(clk_edges);
+  endtask
+
+  // The request for block s + 2 waits for ic_req_ready through a whole BIST
+  // run, after a redirect to s whose first two requests were accepted. Ready
+  // returns ten cycles after BIST_CTRL is written back to 0 and stays high.
+  // The waiting request is then accepted and its response dropped, and
+  // nothing more may be requested until the next redirect, which is the one
+  // that starts the following case.
+  task automatic held_through_bist(bit top, bit pred, block_t s);
+    redirect_t r;
+    longint release_edge;
+    string blocks;
+    int guard;
+    ready_budget = 2;
+    clear_logs();
+    logging = 1;
+    r = '0;
+    r.valid = 1;
+    r.pc = {s, 4'd0};
+    force_redirect(r);
+    guard = 0;
+    while (!(held_valid && held_block == s + 27'd2) && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 100)
+      fail($sformatf("no request for block %h held by ic_req_ready", s + 27'd2));
+    wait_clk(40);
+    check_followed(s);
+
+    model.active = 0;
+    bist_window = 1;
+    run_bist(top, pred);
+    bist_window = 0;
+    if (!held_valid || held_block != s + 27'd2)
+      fail($sformatf("request for block %h no longer waiting for ic_req_ready when the BIST ended", s + 27'd2));
+    model.restart(1, s + 27'd2);
+    clear_logs();
+    wait_clk(10);
+    release_edge = clk_edges;
+    ready_budget = -1;
+    wait_clk(110);
+
+    blocks = "";
+    foreach (request_log[i])
+      blocks = {blocks, $sformatf(" %h", request_log[i])};
+    if (request_log.size() != 1 || request_log[0] != s + 27'd2 || request_log_edge[0] > release_edge + 3)
+      fail($sformatf("requests for%s in the 110 cycles after ic_req_ready returned, expected only block %h, which waited through the BIST (top %0d predictor %0d): fetch went on after the run with no redirect",
+                     blocks, s + 27'd2, top, pred));
+    if (bundle_log.size() > 0)
+      fail($sformatf("bundle at %h issued after a BIST with no redirect", {bundle_log[0].pc, 1'b0}));
+    if (in_flight != 0)
+      fail($sformatf("%0d requests in flight 100 cycles after a BIST", in_flight));
+    logging = 0;
+  endtask
+
+  // after a redirect to s: s and s + 1 requested once each and issued from s on
+  function automatic void check_followed(block_t s);
+    if (requests_for(s) != 1 || requests_for(s + 27'd1) != 1 || bundle_log.size() == 0 ||
+        bundle_log[0].pc != {s, 4'd0})
+      fail($sformatf("redirect to %h not followed: blocks %h and %h requested %0d and %0d times, %0d bundles",
+                     {s, 5'd0}, s, s + 27'd1, requests_for(s), requests_for(s + 27'd1), bundle_log.size()));
+  endfunction
+
   task automatic run_ring();
     pc_t start;
     pc_t x;
+    redirect_t r;
     builder.make_functions(3);
     start = builder.prologue(builder.branchy(50));
     power_on();
@@ -3066,7 +3247,30 @@ module ifu_tb;
     restart_bist(1, 0, x[30:4]);
     restart_bist(0, 1, x[30:4] + 27'd8, 4'b0010, 1);
     restart_bist(1, 1, x[30:4] + 27'd16);
+
+    // start bits written back to 0 in the next ring cycle
+    for (int round_edge = 0; round_edge < 3; round_edge++) begin
+      cleared_start(1, 0, round_edge);
+      cleared_start(0, 1, round_edge, round_edge == 1);
+      cleared_start(1, 1, round_edge);
+    end
     bist_window = 0;
+
+    // requests held through a whole run, each case ended by the next redirect
+    x = builder.region(0);
+    model.restart();
+    held_through_bist(1, 0, x[30:4]);
+    held_through_bist(0, 1, x[30:4] + 27'd16);
+    held_through_bist(1, 1, x[30:4] + 27'd32);
+    clear_logs();
+    logging = 1;
+    r = '0;
+    r.valid = 1;
+    r.pc = {x[30:4] + 27'd48, 4'd0};
+    force_redirect(r);
+    wait_clk(60);
+    check_followed(x[30:4] + 27'd48);
+    logging = 0;
   endtask
 
   task automatic run_errors();
