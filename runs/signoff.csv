@@ -3,19 +3,19 @@ ifu,bench_bundles_per_cycle,1
 ifu,bench_taken_branch_bubbles,1
 ifu,bench_workload_end_ns,13408
 ifu,bench_workload_start_ns,8442
-ifu,cell_area_um2,5464.32
+ifu,cell_area_um2,5431.6
 ifu,core_area_um2,18091.7
 ifu,die_area_um2,18682.6
-ifu,excepted_endpoints,186
+ifu,excepted_endpoints,282
 ifu,exceptions,11
-ifu,hold_slack_ns,0.00802
+ifu,hold_slack_ns,0.006301
 ifu,max_delays_ns,11.176
 ifu,period_ns,1.176
-ifu,power_mw,58.9467
-ifu,setup_slack_ns,0.009581
-ifu,synth_cells,35850
-ifu,timed_endpoints,37449
-ifu,wire_length_um,295382
+ifu,power_mw,58.868
+ifu,setup_slack_ns,0.01411
+ifu,synth_cells,35597
+ifu,timed_endpoints,37458
+ifu,wire_length_um,291755
 ifu_predictor,bench_taken_branch_bubbles,1
 ifu_predictor,bench_workload_end_ns,13408
 ifu_predictor,bench_workload_start_ns,8442
