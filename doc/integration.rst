@@ -479,7 +479,7 @@ measured from ideal sources at the bump sites.
 
 .. note::
 
-   Measured figures of run 29, at sign-off's load (each register file at
+   Measured figures of run 30, at sign-off's load (each register file at
    the power its Liberty view gives for the workload, 4.70 to 4.72 mW, which
    is above the 2.0 and 3.0 mW of the peak load):
 
@@ -498,9 +498,9 @@ measured from ideal sources at the bump sites.
         - 0.59 points
       * - ``ifu``
         - VSS
-        - 1.56% (10.9 mV)
+        - 1.54% (10.8 mV)
         - 1.8%
-        - 0.24 points
+        - 0.26 points
       * - ``ifu``
         - VDD_PRED
         - 0.05% (0.4 mV)
@@ -518,7 +518,7 @@ measured from ideal sources at the bump sites.
         - 0.21 points
 
    Adding both levels, the chip has 1.19 points of the 2.4% left on VDD,
-   0.45 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
+   0.47 on VSS and 1.97 on VDD_PRED. The grid was built for a higher load
    (each register file 2.0 or 3.0 mW above its Liberty figure) and is kept
    as built.
 
@@ -584,23 +584,22 @@ Known limits
   model that pass through a macro, is an estimate.
 * The register files are empty cells in the kit's GDS, so ``ifu.gds`` has
   no layout for the nine macros.
-* The margins left at sign-off are small: at the top +9.6 ps of setup at
-  SS and +8.0 ps of hold at FF, in the partition +3.6 ps of setup and
-  +12.9 ps of hold (run 29). The top's setup margin is on the cache's
-  response data into a loop-buffer register file, and its hold margin on a
-  scan path between two registers, after threshold-voltage steps on the
-  worst hold paths of the routed top. They hold only with the port budgets
-  above.
+* The margins left at sign-off are small: at the top +14.1 ps of setup at
+  SS and +6.3 ps of hold at FF, in the partition +3.6 ps of setup and
+  +12.9 ps of hold (run 30). The top's setup margin is on a path inside the
+  prefetch queue and boundary logic, and its hold margin on the input
+  ``ex_redirect_loop_count[1]``, after threshold-voltage steps on the worst
+  hold paths of the routed top. They hold only with the port budgets above.
 * Hold out of the partition is proven by flat timing of both levels
   (scripts/flat_timing.sh), not by the top's sign-off, which reads the
   partition through one-arc views that are up to 237 ps optimistic for hold.
 * Slew at the block's output ports and the partition's input pins is at
-  most 286.6 ps at SS (89.6% of 0.32 ns, at the output port
-  ``scan_out[0]``) and 172.4 ps at FF in sign-off's extraction, with the
-  outputs loaded by 10 fF (run 29). A load above 10 fF at a port raises its
+  most 258.6 ps at SS (80.8% of 0.32 ns, at the output port
+  ``scan_out[0]``) and 153.8 ps at FF in sign-off's extraction, with the
+  outputs loaded by 10 fF (run 30). A load above 10 fF at a port raises its
   slew.
 * The Liberty views of ``ifu`` agree with flat timing of the routed block
-  (run 29, ``func_pred_on`` at SS and FF, each port's worst path, view minus
+  (run 29, not repeated on run 30's views, ``func_pred_on`` at SS and FF, each port's worst path, view minus
   flat) as follows: output setup is nowhere optimistic (at most 0.0 ps at
   SS, +0.1 ps at FF); output hold is within 5 ps at SS (p99 +4.8 ps) and at
   most +2.5 ps at FF but for one port; input setup is at most +4.5 ps;

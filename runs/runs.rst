@@ -463,3 +463,25 @@ cells of both levels, taps and macros over the top's core.
      - 5,464 um2 top cells
      - 35,850 and 4,860 (synthesis)
      - top 8.1%, partition 15.7%
+   * - :doc:`30_bist_status_stop_release`
+     - ifu
+     - 6_1_fill, final stage's ECO script (setup ECO, leakage recovery, hold steps)
+     - +14.1
+     - 0
+     - +5.2
+     - 0
+     - n/a
+     - 5,432 um2 top cells
+     - 20 cells a threshold slower
+     - not measured
+   * - :doc:`30_bist_status_stop_release`
+     - both
+     - 6_final, release 1.5 with the three RTL repairs, whole sign-off
+     - +14.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,432 um2 top cells
+     - 35,597 and 4,860 (synthesis)
+     - top 7.7%, partition 15.7%

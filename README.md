@@ -10,7 +10,7 @@ files (gshare table and a two-way BTB).
 
 ![Floorplan of the routed top](doc/images/ifu_floorplan.png)
 
-The picture is the routed top of run 29 with its power grid and wiring
+The picture is the routed top of run 30 with its power grid and wiring
 hidden, drawn by flow/scripts/image_floorplan.tcl (`make floorplan-image`).
 The predictor partition (u_predictor, on VDD_PRED) sits in the north-west
 with its gshare and BTB register files, and the loop buffer's tag and data
@@ -21,15 +21,15 @@ middle, the boundary tree below it, and the aligner and slot router in the
 east and south-east toward the issue ports, with fetch control east of the
 partition and along the south-west below it.
 
-**Status: release 1.4, signed off, with one recovery target open.** Both
-levels give SIGNOFF PASS on the build of run 29, a `make signoff` from a
-fresh clone whose sign-off runs were repeated once runs/signoff.csv held
+**Status: release 1.5, signed off, with one recovery target open.** Both
+levels give SIGNOFF PASS on the build of run 30, a `make signoff` from a
+fresh clone whose top sign-off run was repeated once runs/signoff.csv held
 its figures: the partition `ifu_predictor` with 27 checks passed and the
-top `ifu` with 29. Every one of the project's own checks passes on run 29's
-final netlists and layout. Release 1.4 repairs five functional faults of
-1.3 and is laid out anew. One target of the power and area recovery of 1.3 is still missed and
-stands as the project's own row in `signoff/pending`: standard-cell power
-is 9.5% under release 1.2 instead of 10%.
+top `ifu` with 29. Every one of the project's own checks passes on run 30's
+final netlists and layout. Release 1.5 repairs three functional faults of
+1.4 and is laid out anew. One target of the power and area recovery of 1.3
+is still missed and stands as the project's own row in `signoff/pending`:
+standard-cell power is 9.9% under release 1.2 instead of 10%.
 
 Sign-off counts each register file at the power that its Liberty view gives
 for the workload, 4.70 to 4.72 mW each, 42.4 mW for the nine (`make
@@ -40,17 +40,18 @@ added 2.0 or 3.0 mW to each macro's Liberty figure (64 mW for the nine);
 the grid, bump map, M9 assignment and loop-buffer channel straps built for
 that load are kept as built.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the design of commit 4245c57 (RTL, constraints and flow).
-Run 29 is `make signoff` in a fresh clone with an empty build folder,
-started at e17bd42 and brought to 4245c57 before the top's synthesis and to
-22a778c (testbench, documents and the status crossing check) before any
-sign-off step. Its sign-off runs passed every check but `record`, whose
-figures were still run 28's, and `make signoff` ended with status 1 for
-that alone. With runs/signoff.csv written from run 29 (commit 927fac9),
-both sign-off runs were repeated on the same build, and then
-`signoff run signoff/<level>.toml --release`. Both pairs gave:
+Release 1.5 is the design of commit 8fb4307 (RTL, constraints and flow).
+Run 30 is `make signoff` in a fresh clone with an empty build folder,
+started at 8fb4307 and brought to 44974fe (testbench, documents and the
+status crossing check) during the top's routing, before any sign-off step.
+The partition's sign-off run passed. The top's passed every check but
+`record`, since the endpoints under the crossing bounds had gone from 186
+to 282, and `make signoff` ended with status 1 for that alone. With
+runs/signoff.csv written from run 30 (commit 127add2), the top's sign-off
+run was repeated on the same build, and then
+`signoff run signoff/<level>.toml --release` at both levels. They gave:
 
     SIGNOFF PASS ifu_predictor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS ifu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -58,28 +59,28 @@ both sign-off runs were repeated on the same build, and then
 (`lock` reads not applicable in a clone that has no locked copy beside it;
 the lock check of this checkout passes.)
 
-It repairs five faults of 1.3, each with a test that fails on 1.3:
+It repairs three faults of 1.4, each with a test that fails on 1.4:
 
-* a redirect that replaces a pending one keeps the loop setup that the
-  earlier one carried, with the later redirect's count;
-* a BIST start hides the engine's earlier done and fail bits until the
-  started run's status has crossed, so a poll never takes an earlier run's
-  result;
-* BIST status crosses into `ring_clk` as one held word under a request and
-  acknowledge handshake, so every read is a word that the engines showed at
-  one `clk` edge (the test of this is the status crossing check, since a
-  zero-delay bench moves the old synchronizers' bits together);
-* an error response gives its block's requested flag back, so a retry in a
-  loop goes to the cache instead of reading the unwritten line again;
-* the predictor's reset makes a PC held at the request cap look up again.
+* a BIST start bit written back to 0 at once no longer hides the run's done
+  and fail bits for good, because the clk side keeps a record of the start
+  until a word has shown it;
+* a request that `ic_req_ready` holds through a whole BIST run is accepted
+  after the run and its response dropped, and fetch then waits for the
+  next redirect;
+* under `rst_n` the held BIST status word changes only with the
+  acknowledge, so no `ring_clk` edge takes it within the crossing's bound of
+  a change (the test of this is the status crossing check, since a
+  zero-delay bench cannot show a timing hazard).
 
-The IFU interface states the repaired rules and corrects three false
-statements and seventeen unstated outcomes. Run record 29 (RTL repairs,
-release 1.4) has the tests' failures on 1.3, the layout and the figures.
+Run record 30 (BIST status and BIST stop, release 1.5) has the tests'
+failures on 1.4, the layout and the figures. Every ECO of the layout is a
+scripted stage of the flow and ran again in run 30, so no separate ECO
+script or metal patch is kept. scripts/gds_xor.py and scripts/ir_trace.py
+are analysis tools outside the flow and CI (run records 20 and 21).
 
 ## Flow of release 1.3
 
-Release 1.4 keeps the flow of release 1.3 (commit 8fcc59d, run 28), which
+Release 1.5 keeps the flow of release 1.3 (commit 8fcc59d, run 28), which
 changed it against 1.2 as follows:
 
 * the top's clock tree has BUFx6f leaves and BUFx12f at the root and branch
@@ -129,12 +130,12 @@ of 1.3 without the hold steps, differs from run 28 only in the top's hold
 
 One of the recovery targets is missed and stands in signoff/pending:
 standard-cell power was 9.9% under run 26 in run 28 (16.464 mW), after
-three attempts, and is 9.5% under in run 29 (16.536 mW), against 10%
+three attempts, and is 9.9% under in run 30 (16.457 mW), against 10%
 (16.4 mW). What is left is mostly the flops' clock pins, the clock wires
 and the placement repair buffers; more clock gating would need RTL changes
-beyond the repairs of 1.4. The hold margin was met at the second attempt:
-the tree stage's 11 ps margin left +3.1 ps (run 27), and the hold steps on
-the routed top give +7.1 ps (run 28) and +8.0 ps (run 29).
+beyond the repairs. The hold margin was met at the second attempt: the
+tree stage's 11 ps margin left +3.1 ps (run 27), and the hold steps on the
+routed top give +7.1 ps (run 28), +8.0 ps (run 29) and +6.3 ps (run 30).
 
 
 ## Targets
@@ -145,30 +146,30 @@ their typical-only Liberty views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 29, bench |
-| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 29, workload |
-| Mutants caught at the top (all, control) | 85%, 70% | 29 of 30, 19 of 20 (the survivors in run record 29, RTL repairs, release 1.4, section Open) | run 29 |
-| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 29 |
-| Line and branch coverage | 90% | top 799 of 799 and 302 of 302; partition 107 of 107 and 73 of 73 | run 29 |
-| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +9.6 ps (after the setup ECO; -46.7 ps before it) | run 29 |
-| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +8.0 ps (after the hold steps; -1.8 ps before them) | run 29 |
-| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and 0.24 ns at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 29 |
-| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 286.6 ps (89.6%) at SS, `scan_out[0]`; 172.4 ps at FF | run 29, own script |
-| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.56% (0.24), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 29 |
-| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 29, own script |
-| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 4.7 ps in run 29 |
-| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold within 5 ps at SS but for scan_out[6] (+23.0); inputs +4.5 ps setup at SS, hold +8.7 ps at scan_in[6] and +8.1 ps at scan_in[7] (causes in IFU integration, Known limits) | run 29, own script |
-| SLVT share of standard cells | at most 32% | top 8.1%, partition 15.7%, both 9.0% (final, after the leakage recovery) | run 29, own script |
-| Idle standard-cell power | at most 15% of full load | 12.80% (2.12 of 16.54 mW) | run 29, own script |
-| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.536 mW, 9.5% under run 26 (pending; 16.464 mW in run 28) | run 29, own script |
-| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,464.3 um2 | run 29 |
-| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +8 ps at SS, hold +8 ps at FF | run 29, own script |
-| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 29, own script |
-| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 29, own script |
-| Scan shift through every chain | every bit | passes, eight chains, 6,358 flops | run 29, own script |
-| Utilization at 1.3:1 | 47% +- 3 | 45.4% at placement | run 29, own script |
-| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 29, own script |
-| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,850 and 4,860 | run 29 |
+| Throughput, bundles per cycle | at least 1.0 | 1.000 (also at depths 4 and 5) | run 00, stream; run 30, bench |
+| Empty issue cycles after a predicted-taken branch | at most 1 | 1 | run 30, workload |
+| Mutants caught at the top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (the survivor in run record 30, BIST status and BIST stop, release 1.5, section Open) | run 30 |
+| Mutants caught in the partition's draw | 85%, 70% | 30 of 30, 20 of 20 | run 30 |
+| Line and branch coverage | 90% | top 806 of 806 and 309 of 309; partition 107 of 107 and 73 of 73 | run 30 |
+| Setup at SS, routed, every mode | 0 | partition +3.6 ps; top +14.1 ps (after the setup ECO; -21.6 ps before it) | run 30 |
+| Hold at FF, routed, every mode | 0 (5 kept as margin) | partition +12.9 ps; top +6.3 ps (after the hold steps; +2.3 ps before them) | run 30 |
+| Slew at every pin, every corner | 0.32 ns | partition 0.27 ns; top 0.28 ns at SS and at FF (after the slew ECO; 0.33 ns at FF in run 23 without it) | run 30 |
+| Slew at the top's ports and partition inputs, sign-off's extraction | 90% of 0.32 ns (288 ps) | 258.6 ps (80.8%) at SS, `scan_out[0]`; 153.8 ps at FF | run 30, own script |
+| Static IR drop at sign-off's load (3% at 1.25 times peak) | 1.8% top, 0.6% partition | top VDD 1.21% (0.59 points to spare), VSS 1.54% (0.26), VDD_PRED 0.05% (1.75); partition VDD_PRED 0.38% (0.22), VSS 0.39% (0.21) | run 30 |
+| Register-file load counted by sign-off | at least 2.0 mW a 64x64, 3.0 mW a 128x64 | 4.70 mW each 64x64, 4.71 to 4.72 mW each 128x64 | run 30, own script |
+| Partition view against flat timing, paths into it | | within 1.1 ps at SS (was 68.5 ps) | run 24, own script; within 4.7 ps in run 29 (not run for run 30) |
+| Top's min/max views against flat timing, most optimistic arc | 5 ps, or named | outputs: setup 0.0 ps at SS, +0.1 ps at FF; hold within 5 ps at SS but for scan_out[6] (+23.0); inputs +4.5 ps setup at SS, hold +8.7 ps at scan_in[6] and +8.1 ps at scan_in[7] (causes in IFU integration, Known limits) | run 29, own script (not run for run 30) |
+| SLVT share of standard cells | at most 32% | top 7.7%, partition 15.7%, both 8.8% (final, after the leakage recovery) | run 30, own script |
+| Idle standard-cell power | at most 15% of full load | 12.89% (2.12 of 16.46 mW) | run 30, own script |
+| Standard-cell power at the workload, both levels | at most 16.4 mW (10% under run 26) | 16.457 mW, 9.9% under run 26 (pending; 16.536 mW in run 29) | run 30, own script |
+| Top standard-cell area | at most 5,840.9 um2 (run 26) | 5,431.6 um2 | run 30 |
+| Flat timing of both levels, every mode (proves hold out of the partition) | 0 | setup +14 ps at SS, hold +6 ps at FF | run 30, own script |
+| Four-state reset check, no control output unknown | none unknown | RTL and final netlists pass | run 30, own script |
+| Isolation simulation, 10,000 cycles | no unknown output | passes on the final netlists, 8,742 bundles | run 30, own script |
+| Scan shift through every chain | every bit | passes, eight chains, 6,359 flops | run 30, own script |
+| Utilization at 1.3:1 | 47% +- 3 | 45.2% at placement | run 30, own script |
+| Bump map | 50 um pitch, two VDD_PRED sites in the partition | 3 VDD, 4 VSS, 2 VDD_PRED | run 30, own script |
+| Cells at synthesis (planned about 49,000 instances) | ceilings 86,000 and 12,000 | 35,597 and 4,860 | run 30 |
 
 ## Using it
 
